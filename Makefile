@@ -32,6 +32,35 @@ bench: bench-top bench-lane
 clean:
 	rm -rf build/*
 
+# FULL SIGN-OFF
+# The lane is built to GDS and its views first. Its sign-off run then goes on beside the top's flow, and the
+# project's own scripts read both levels' sign-off netlists and parasitics. Every step runs even when one before
+# it failed, each leaves its verdict in build/signoff/status, and the target fails if any step did.
+SIGNOFF_STATUS = build/signoff/status
+signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1)" && \
+	if ( $(2) ) > build/signoff/$(1).log 2>&1; then echo PASS > $(SIGNOFF_STATUS)/$(1); \
+	else echo FAIL > $(SIGNOFF_STATUS)/$(1); fi; echo "$$(cat $(SIGNOFF_STATUS)/$(1))  $(1)"
+SIGNOFF_STEPS = lane-views lane-signoff top-final top-signoff checks scan-lane scan-top flat-timing
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	@$(call signoff_step,lane-views,$(MAKE) --no-print-directory -j1 lane-views)
+	@$(call signoff_step,lane-signoff,$(MAKE) --no-print-directory -j1 lane-signoff) & \
+	$(call signoff_step,top-final,$(MAKE) --no-print-directory -j1 top-final); \
+	wait
+	@$(call signoff_step,top-signoff,$(MAKE) --no-print-directory -j1 top-signoff)
+	@$(call signoff_step,checks,$(MAKE) --no-print-directory -j1 check-lane-routed check-top-routed)
+	@$(call signoff_step,scan-lane,$(MAKE) --no-print-directory -j1 scan-lane)
+	@$(call signoff_step,scan-top,$(MAKE) --no-print-directory -j1 scan-top)
+	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j1 flat-timing)
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+		verdict=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo MISSING); \
+		printf '%-8s %s\n' $$verdict $$step; \
+		[ $$verdict = PASS ] || failed=1; \
+	done; \
+	grep -h '^SIGNOFF ' build/signoff/lane-signoff.log build/signoff/top-signoff.log || failed=1; \
+	exit $$failed
+
 # CONTINUOUS INTEGRATION
 # Each step logs to build/ci/STEP.log and leaves its verdict and time in build/ci/status. The four groups run
 # side by side and the steps of each group in turn, which keeps the load near 15 threads (8 for the lane flow,

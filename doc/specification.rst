@@ -451,9 +451,13 @@ budget gives the part outside the lane.
      - 408 ps
      - spine register or capture, and the wire
 
-Minimum delays are 0 ps. Hold on the spine-to-lane and lane-to-spine links is
-closed at the top, with flat timing, at FF. The 70 ps for the top's port
-buffer and wire is a first estimate.
+The 70 ps for the top's port buffer and wire is a first estimate.
+
+Minimum input delays are -35 ps on the stream, map and spine inputs, and
+0 ps on the outputs. The top pays the derate on both clock paths and its own
+10 ps of hold uncertainty on these links, so the lane's own hold repair keeps
+35 ps of margin on its inputs. Hold on the links is then checked at the top,
+with flat timing, at FF.
 
 ``map_active`` gets the smallest outside budget because the lane needs the
 most time inside. The lookup is a 512-to-1 selection straight from the pins

@@ -6,15 +6,16 @@ LANE_VIEWS   = $(LANE_WORK)/views
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
 # Synthesis also leaves SLVT out, and the repairs after it swap to SLVT only where a path needs it.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+LANE_CORES ?= 8
 LANE_MAKE = $(MAKE) --no-print-directory -C /opt/orfs/flow \
 	DESIGN_CONFIG=$(CURDIR)/flow/arf_lane/config.mk \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(LANE_WORK) \
-	NUM_CORES=8
+	NUM_CORES=$(LANE_CORES)
 LANE_FLOW = $(LANE_MAKE) DONT_USE_CELLS='$(LANE_DONT_USE)'
 
 LANE_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(basename $(1))
-LANE_OPENROAD = openroad -exit -no_init -no_splash -threads 8
+LANE_OPENROAD = openroad -exit -no_init -no_splash -threads $(LANE_CORES)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-reports lane-early lane-cts lane-grt \
 	lane-route lane-final lane-views lane-signoff lane lane-clean lane-force

@@ -8,3 +8,5 @@ arf_lane_grt_1,arf_lane,grt,d95ff94,-7.8,-43.1,,0,,,worst path is scan_en into a
 arf_top_cts_2,arf_top,cts,working tree with scratch N=6 lane views closed to -35 ps input hold budget,0.4,0.0,4.7,,,2888.3,1755 hold buffers (127.9 um2 or 4.4% of cell area); gated groups within 15 ps
 arf_top_route_1,arf_top,route,working tree with scratch N=6 lane views closed to -35 ps input hold budget,0.45,0.0,,0,7578,,global route met setup and hold with 1851 hold buffers; detailed route still in its second pass at 5664 violations when recorded
 arf_lane_route_1,arf_lane,route,d95ff94 netlist,,,,0,12940,,initial detailed route pass left 12940 markers (4137 M2 end-of-line keep-outs); stopped twice before the first optimisation pass ended
+arf_lane_cts_2a,arf_lane,cts,4fc12fc netlist with stream budget 450 ps and -35 ps minimum input delay,-59.3,-1511.3,9.9,,,,nine-buffer hold chains on stream inputs and the window clock gate enable missed setup so the stream budget went back to 400 ps
+arf_lane_cts_2b,arf_lane,cts,4fc12fc netlist with stream budget 400 ps and -35 ps minimum input delay,7.0,0.0,10.5,,,,2317 hold buffers in the repair after the tree at placement parasitics

@@ -23,9 +23,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Inputs take a minimum delay of -35 ps, so that the lane's own hold repair holds the margin that the top's
+# derated clock paths and hold uncertainty need on these links.
+set early_margin -35
+
 # STREAM INGRESS
 set_input_delay {*}$outside -max 400 [get_ports {rx_tvalid rx_tlast rx_tdata* rx_tuser*}]
-set_input_delay {*}$outside -min 0 [get_ports {rx_tvalid rx_tlast rx_tdata* rx_tuser*}]
+set_input_delay {*}$outside -min $early_margin [get_ports {rx_tvalid rx_tlast rx_tdata* rx_tuser*}]
 
 # VERDICT
 set_output_delay {*}$outside -max 445 [get_ports {vd_valid vd_data*}]
@@ -33,13 +37,13 @@ set_output_delay {*}$outside -min 0 [get_ports {vd_valid vd_data*}]
 
 # MITIGATION MAP
 set_input_delay {*}$outside -max 300 [get_ports map_active*]
-set_input_delay {*}$outside -min 0 [get_ports map_active*]
+set_input_delay {*}$outside -min $early_margin [get_ports map_active*]
 
 # SPINE LINKS
 set spine_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* epoch_count* rst_n}]
 set spine_outputs [get_ports {cfg_rvalid cfg_rdata* alarm_valid alarm_dst*}]
 set_input_delay {*}$outside -max 400 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $early_margin $spine_inputs
 set_output_delay {*}$outside -max 400 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
