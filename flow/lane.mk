@@ -39,7 +39,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 	$(LANE_FLOW) do-cts
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
-	$(LANE_FLOW) do-grt
+	$(call LANE_RUN,lane_grt.tcl)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -87,8 +87,38 @@ because every change that leaves the outline alone gave the same count.
 A taller lane would widen the band, but it would lower the starting
 utilisation below the specification's 54%.
 
+The flow's own global-route step could not serve this. Its incremental
+reroutes after each repair do not take ``-allow_congestion``, iterated for
+over 15 minutes, and its last one stops on the overflow that is left::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+``flow/scripts/lane_grt.tcl`` now does the step: pin access, a global route
+with the remainder allowed, repair of slew and timing on its parasitics,
+detailed placement, and a second full global route. Skipping the repairs is
+no option, since the detours around the pin channels leave nets of 39 fF
+with 580 ps of slew::
+
+    _3430_/Y (OA21x2_ASAP7_75t_R)           39.2 fF  332.9 ps  1005.4
+    u_dest_table/packet_issue_length[11]/D           580.3 ps  1181.2
+    slack                                                      -169.8
+
+===============================  ==============  ==============
+SS and FF, global-route RC        first route     after repair
+===============================  ==============  ==============
+overflow                          193 edges       474 edges
+worst setup                       -169.8 ps       -54.1 ps
+setup TNS                         -6,862 ps       -2,252 ps
+worst hold                        -23.4 ps        -21.2 ps
+===============================  ==============  ==============
+
+Repair met setup on every path but seven (-21.1 ps at the window's clock
+gate enable, which ``rx_tvalid`` drives through two gates) and hold on all
+but a few. The second full route then detoured other nets, so the figures
+after it are worse than those that repair reached. Detailed routing started
+from this database.
+
 Not checked here
 ----------------
 
-Whether the detailed router clears the remainder is recorded with the
-route.
+Whether the detailed router clears the overflow is recorded with the route.

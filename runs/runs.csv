@@ -10,3 +10,5 @@ arf_top_route_1,arf_top,route,working tree with scratch N=6 lane views closed to
 arf_lane_route_1,arf_lane,route,d95ff94 netlist,,,,0,12940,,initial detailed route pass left 12940 markers (4137 M2 end-of-line keep-outs); stopped twice before the first optimisation pass ended
 arf_lane_cts_2a,arf_lane,cts,4fc12fc netlist with stream budget 450 ps and -35 ps minimum input delay,-59.3,-1511.3,9.9,,,,nine-buffer hold chains on stream inputs and the window clock gate enable missed setup so the stream budget went back to 400 ps
 arf_lane_cts_2b,arf_lane,cts,4fc12fc netlist with stream budget 400 ps and -35 ps minimum input delay,7.0,0.0,10.5,,,,2317 hold buffers in the repair after the tree at placement parasitics
+arf_lane_grt_2a,arf_lane,grt,4fc12fc netlist with stock layer adjustments,,,,141,,,stalled at 141 to 200 overflowed edges at the source pin channels over four rounds of 30 iterations
+arf_lane_grt_2b,arf_lane,grt,4fc12fc netlist with flow/scripts/lane_grt.tcl,-54.1,-2252.3,-21.2,474,,,remainder passed to detailed routing after repair on global-route parasitics and a second full route

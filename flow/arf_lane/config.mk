@@ -74,7 +74,5 @@ export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
 # Global routing leaves about 150 edges over by one track at the source banks' pin channels, where their read
-# data meets the band, and no further iteration removes them. The detailed router takes that remainder.
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/lane_pre_grt.tcl
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+# data meets the band, and no further iteration removes them. flow/scripts/lane_grt.tcl routes with that
+# remainder allowed, and the detailed router takes it.

@@ -1,0 +1,34 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The flow's own step reroutes incrementally after its repairs and stops on any overflow that is left, so
+# the lane routes again in full after each repair here.
+source [file join [file dirname [info script]] lane_pre_grt.tcl]
+set_propagated_clock [all_clocks]
+pin_access
+proc route_globally {} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 15 \
+    -congestion_report_iter_step 5 -verbose -allow_congestion
+  estimate_parasitics -global_routing
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+}
+route_globally
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Nets that the router detours around the pin channels break the slew limit.
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+route_globally
+
+# SUPPLY PINS
+global_connect
+
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
