@@ -41,8 +41,14 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 	$(call LANE_RUN,lane_grt.tcl)
 
+# LANE_ROUTE_ITERATIONS stops the detailed router after that many passes, with whatever markers are left.
+# Empty runs it to the end.
+LANE_ROUTE_ITERATIONS ?=
+LANE_ROUTE_ARGS = $(if $(LANE_ROUTE_ITERATIONS),DETAILED_ROUTE_ARGS='-droute_end_iter $(LANE_ROUTE_ITERATIONS) \
+	-drc_report_iter_step 1 -verbose 1')
+
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_FLOW) $(LANE_ROUTE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(LANE_FLOW) do-finish

@@ -12,3 +12,7 @@ arf_lane_cts_2a,arf_lane,cts,4fc12fc netlist with stream budget 450 ps and -35 p
 arf_lane_cts_2b,arf_lane,cts,4fc12fc netlist with stream budget 400 ps and -35 ps minimum input delay,7.0,0.0,10.5,,,,2317 hold buffers in the repair after the tree at placement parasitics
 arf_lane_grt_2a,arf_lane,grt,4fc12fc netlist with stock layer adjustments,,,,141,,,stalled at 141 to 200 overflowed edges at the source pin channels over four rounds of 30 iterations
 arf_lane_grt_2b,arf_lane,grt,4fc12fc netlist with flow/scripts/lane_grt.tcl,-54.1,-2252.3,-21.2,474,,,remainder passed to detailed routing after repair on global-route parasitics and a second full route
+arf_top_route_2a,arf_top,route,working tree with scratch N=6 lane views (global route of arf_top_route_1),,,,0,1660,,detailed route rerun on 4 threads: 7578 markers after the first pass and 1660 after the second; 81% in the spine column; stopped in the third pass
+arf_top_route_2b,arf_top,route,working tree with scratch N=6 lane views at density 0.42 and two sites of padding,0.04,0.0,,0,5908,,trial: 5908 markers after the first pass with 24% more wire and gated clock groups 65 ps later; not adopted
+arf_top_power_1,arf_top,place,working tree with scratch N=6 lane views,,,,,,,own drop analysis with signoff resistances and feed points: 1.86% at 45 mW a lane on the 8 um M8 grid and 1.16% on the 2.16 um grid; estimate
+arf_top_route_2c,arf_top,route,working tree with scratch N=6 lane views at density 0.50 and one site of padding (adopted),0.86,0.0,,0,6054,,first detailed pass 6054 markers in 33.6 min with 258737 um of wire; global route met setup and hold with 2236 hold buffers; second pass not finished

@@ -60,7 +60,12 @@ export POST_MACRO_PLACE_TCL = $(TOP_DIR)/blockages.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# At a density of 0.55 the map packed into the middle of the spine at 55 to 70%. A target of 0.50 with a site
+# of padding on each side spreads it along the lanes' pin edges at about 40%, which leaves M2 for pin access.
+# Lower targets stretch the map's gated clock trees.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # CLOCK TREE
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
@@ -77,6 +82,7 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
 
 # FINISHING
 export ADDITIONAL_GDS = $(LANE_GDS)
