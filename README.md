@@ -7,9 +7,11 @@ byte ratios in SRAM tables that decay every epoch, matches each packet against p
 (`arf_top`) holding four copies of one hardened lane partition (`arf_lane`, six 256x64 SRAMs each) around a spine with
 an AHB-Lite slave, an epoch timer and a 512-entry mitigation map.
 
-The design is **not signed off**. Both levels are placed, their clock trees are built and both are globally routed, while
-detailed routing, GDS and the full `signoff run` of either level have not been completed yet. The table below says
-what has been measured and by which run.
+The design is **not signed off**. Both levels are placed, their clock trees are built and both are globally routed.
+The lane's detailed route does not converge yet: global routing leaves overflow at the source banks' pin channels, and
+the router removes about a quarter of its markers a pass. No level has a clean GDS or a full `signoff run`, and the RTL
+freeze is not declared, because the lane outline has not yet been shown to route. The table below says what has been
+measured and by which run.
 
 ![Placed top](runs/arf_top_place.png)
 
@@ -25,21 +27,22 @@ SRAM has a typical timing view only, so every timing figure that involves it res
 |---|---|---|---|
 | throughput per lane | at least 600 Mpps (595 Mpps line rate) | 600.02 Mpps | bench `test=workload` |
 | latency, last beat to verdict | at most 11 cycles | 9 cycles | every bench run |
-| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | +41.8 ps placed, +4.4 ps after CTS, +7.3 ps register to register after global route (estimates) | `arf_lane_floorplan_1`, `arf_lane_cts_1`, `arf_lane_grt_1` |
-| lane hold at FF | 0 ps | +6.4 ps after CTS (estimate) | `arf_lane_cts_1` |
+| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | +7.0 ps after CTS (placement RC), -54.1 ps after global route with overflow (estimates) | `arf_lane_cts_2b`, `arf_lane_grt_2b` |
+| lane hold at FF | 0 ps | +10.5 ps after CTS, -21.2 ps after global route (estimates) | `arf_lane_cts_2b`, `arf_lane_grt_2b` |
 | lane cells | about 26,000 (limit 52,000) | 29,246 at N = 6 | `runs/first_synthesis.rst` |
 | top's own cells | about 14,000 (limit 28,000) | 16,033 | `runs/first_synthesis.rst` |
 | lane starting utilisation | 54% | 54.1% | `arf_lane_floorplan_1` |
 | channel between partitions | at most 12 um | 11.88 um | `arf_top_floorplan_1` |
 | SLVT share | at most 28% of cells | 0.37% of the lane after CTS | `arf_lane_cts_1` |
-| hold buffers | under 10% of cell area | lane 7.7%, top 4.4% after CTS (estimates) | `arf_lane_cts_1`, `arf_top_cts_2` |
+| hold buffers | under 10% of cell area | lane 9.2% (5,351 cells), top 4.4% after CTS (estimates) | `arf_lane_cts_2b`, `arf_top_cts_2` |
 | tap arrivals | within 15 ps | 0.5 ps after CTS, on lane views from the placed lane (estimate) | `arf_top_cts_1` |
-| insertion delay | at most 590 ps | not yet measured on a routed design | |
+| insertion delay | at most 590 ps | latest spine register 597 ps at SS with derate, on lane views from the placed lane (estimate, over) | `arf_top_route_2a` |
 | core-domain skew | at most 100 ps | not yet measured on a routed design | |
 | H-tree layers | M6 and M7 only | not yet routed | |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | not yet measured | |
-| global route overflow | none | 0 at both levels | `arf_lane_grt_1`, `arf_top_route_1` |
-| top setup at SS after global route | 0 ps | +0.45 ps on lane views from the placed lane (estimate) | `arf_top_route_1` |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | top 1.16% on the placed top at 45 mW a lane, own analysis (estimate) | `arf_top_power_1` |
+| global route overflow | none | lane 474 edges, top 0 | `arf_lane_grt_2b`, `arf_top_route_2c` |
+| detailed route markers | none | lane 5,000 after four passes, not converged; top 1,660 after two passes on scratch lane views | `arf_lane_route_2`, `arf_top_route_2a` |
+| top setup at SS after global route | 0 ps | +0.86 ps on lane views from the placed lane (estimate) | `arf_top_route_2c` |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 17, lane 28 and 15 | `signoff --only mutants` |
 | coverage | 90% lines and branches | passed | `signoff --only coverage` |
 | scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the placed netlists | `tests/scan` |
@@ -64,6 +67,10 @@ its early sign-off.
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
+| `make lane-final`, `make lane-views` | the lane to GDS, and its LEF abstract and Liberty per corner |
+| `make top-final` | the top to GDS with the lane as a hardened macro |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts |
+| `make checks` | floorplan, clock-tree and routed-layout targets of both levels |
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
 
 `build/` holds every result and is rebuilt from committed files.
