@@ -17,7 +17,7 @@ LANE_FLOW = $(LANE_MAKE) DONT_USE_CELLS='$(LANE_DONT_USE)'
 LANE_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(basename $(1))
 LANE_OPENROAD = openroad -exit -no_init -no_splash -threads $(LANE_CORES)
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-reports lane-early lane-cts lane-grt \
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-reports lane-route-picture lane-early lane-cts lane-grt \
 	lane-route lane-final lane-views lane-signoff lane lane-clean lane-force
 
 # STAGES
@@ -67,6 +67,11 @@ lane-reports: lane-place
 	$(call LANE_RUN,place_report.tcl)
 	klayout -zz -rd table=$(LANE_REPORTS)/place_layout.tsv -rd image=$(LANE_REPORTS)/place_layout.png \
 		-r flow/scripts/layout_image.py
+
+# The flow's own routing picture with its markers, scaled for runs/.
+lane-route-picture: $(LANE_RESULTS)/6_final.gds
+	klayout -zz -rd source=$(LANE_REPORTS)/final_routing.webp.png -rd image=runs/arf_lane_route.png -rd width=400 \
+		-r flow/scripts/image_scale.py
 
 lane-early: lane-place
 	signoff run signoff/arf_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/arf_lane/early

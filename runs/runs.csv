@@ -17,3 +17,4 @@ arf_top_route_2b,arf_top,route,working tree with scratch N=6 lane views at densi
 arf_top_power_1,arf_top,place,working tree with scratch N=6 lane views,,,,,,,own drop analysis with signoff resistances and feed points: 1.86% at 45 mW a lane on the 8 um M8 grid and 1.16% on the 2.16 um grid; estimate
 arf_top_route_2c,arf_top,route,working tree with scratch N=6 lane views at density 0.50 and one site of padding (adopted),0.86,0.0,,0,6054,,first detailed pass 6054 markers in 33.6 min with 258737 um of wire; global route met setup and hold with 2236 hold buffers; second pass not finished
 arf_lane_route_2a,arf_lane,route,24e1c23,,,,474,5017,,detailed route on 12 threads stopped in its fourth pass with 5017 markers at 90% of the pass after 18596 7579 and 6930
+arf_lane_route_2b,arf_lane,route,4fdbd15 with LANE_ROUTE_ITERATIONS=3,-87.6,-5841.9,2.8,474,4309,4296.3,three-pass route to a dirty GDS; hold buffers 10.04% of cell area; SRAM-inclusive spread 85.7 ps at SS

@@ -9,14 +9,16 @@ an AHB-Lite slave, an epoch timer and a 512-entry mitigation map.
 
 The design is **not signed off**. Both levels are placed, their clock trees are built and both are globally routed.
 The lane's detailed route does not converge yet: global routing leaves overflow at the source banks' pin channels, and
-the router removes about a quarter of its markers a pass. No level has a clean GDS or a full `signoff run`, and the RTL
-freeze is not declared, because the lane outline has not yet been shown to route. The table below says what has been
+the router removes about a quarter of its markers a pass. The lane has a first GDS from a route stopped after four
+passes with 4,309 markers. No level has a clean GDS or a full `signoff run`, and the RTL freeze is not declared,
+because the lane outline has not yet been shown to route. The table below says what has been
 measured and by which run.
 
-![Placed top](runs/arf_top_place.png)
+![Routed lane](runs/arf_lane_route.png)
 
-*The placed top (258.3 x 257.0 um, run `arf_top_floorplan_1`): four lanes (grey, west R0, east MY) around the spine
-column, with the map in the middle, the bridge and epoch timer below it and the AHB slave at the south foot.*
+*The lane after a route stopped at four passes (108.4 x 111.2 um, run `arf_lane_route_2b`): the SRAM rows north and
+south, the band between them, and the router's markers (white) at the mouths of the source pin channels and in the
+outer column's north-west corner. The placed top is in `runs/arf_top_place.png`.*
 
 ## Targets and results
 
@@ -33,15 +35,16 @@ SRAM has a typical timing view only, so every timing figure that involves it res
 | top's own cells | about 14,000 (limit 28,000) | 16,033 | `runs/first_synthesis.rst` |
 | lane starting utilisation | 54% | 54.1% | `arf_lane_floorplan_1` |
 | channel between partitions | at most 12 um | 11.88 um | `arf_top_floorplan_1` |
-| SLVT share | at most 28% of cells | 0.37% of the lane after CTS | `arf_lane_cts_1` |
-| hold buffers | under 10% of cell area | lane 9.2% (5,351 cells), top 4.4% after CTS (estimates) | `arf_lane_cts_2b`, `arf_top_cts_2` |
+| SLVT share | at most 28% of cells | 0.49% of the routed lane | `arf_lane_route_2b` |
+| hold buffers | under 10% of cell area | lane 10.04% (5,915 cells) routed, over; top 4.4% after CTS (estimate) | `arf_lane_route_2b`, `arf_top_cts_2` |
 | tap arrivals | within 15 ps | 0.5 ps after CTS, on lane views from the placed lane (estimate) | `arf_top_cts_1` |
 | insertion delay | at most 590 ps | latest spine register 597 ps at SS with derate, on lane views from the placed lane (estimate, over) | `arf_top_route_2a` |
-| core-domain skew | at most 100 ps | not yet measured on a routed design | |
+| core-domain skew | at most 100 ps | lane alone 85.7 ps at SS with SRAM pins, against its 65 ps share (dirty route) | `arf_lane_route_2b` |
 | H-tree layers | M6 and M7 only | not yet routed | |
 | static IR drop | at most 3% per rail (top 2%, lane 1%) | top 1.16% on the placed top at 45 mW a lane, own analysis (estimate) | `arf_top_power_1` |
 | global route overflow | none | lane 474 edges, top 0 | `arf_lane_grt_2b`, `arf_top_route_2c` |
-| detailed route markers | none | lane 5,000 after four passes, not converged; top 1,660 after two passes on scratch lane views | `arf_lane_route_2`, `arf_top_route_2a` |
+| detailed route markers | none | lane 4,309 after four passes, not converged; top 1,660 after two passes on scratch lane views | `arf_lane_route_2b`, `arf_top_route_2a` |
+| lane setup after routing, SS | 0 ps | -87.6 ps, flow's extraction on the dirty route | `arf_lane_route_2b` |
 | top setup at SS after global route | 0 ps | +0.86 ps on lane views from the placed lane (estimate) | `arf_top_route_2c` |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 17, lane 28 and 15 | `signoff --only mutants` |
 | coverage | 90% lines and branches | passed | `signoff --only coverage` |
