@@ -95,7 +95,7 @@ proc balance_insert {inst_name count cell} {
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name clock_balance -net_name clock_balance -location $location
+      -buffer_name clock_balance -net_name clock_balance_net -location $location
   }
 }
 

@@ -82,7 +82,7 @@ foreach entry $::sram_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
   set short_name [string map {/ _ \\ {} [ {} ] {} . _} $name]
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$short_name]
-  set net [odb::dbNet_create $block sram_clock_$short_name]
+  set net [odb::dbNet_create $block sram_clock_net_$short_name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
