@@ -204,11 +204,35 @@ dict for {clock ports} $chains_by_clock {
     if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
       error "$scan_out is not tied off in the netlist"
     }
-    $sink disconnect
-    $sink connect $source
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+
+    # The flow buffers no tied port, so a port wired straight to the tie gets its buffer here.
+    if {$sink eq $bterm} {
+      set buffer_name scan_out_buffer_[string map {[ {} ] {}} [string range $scan_out [string first \[ $scan_out] end]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $buffer_name]
+      $buffer setLocation [expr {round($out_x * $dbu)}] [expr {round($out_y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+        }
+      }
+      [$buffer findITerm Y] connect $net
       odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
+      [$buffer findITerm A] connect $source
+    } else {
+      $sink disconnect
+      $sink connect $source
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+
+    # Timing repair takes out a buffer that only a port has, which leaves the chain's last flop on the pin.
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
     }
 
     set length [llength $order]
