@@ -190,10 +190,12 @@ module arf_model
     for (int i = RESET_DEPTH - 1; i > 0; i--)
       rst_samples[i] = rst_samples[i - 1];
     rst_samples[0] = core_rst_n;
-    if (edges_seen < RESET_DEPTH)
+    if (edges_seen <= RESET_DEPTH)
       edges_seen++;
 
-    if (edges_seen >= RESET_DEPTH && lane_reset) begin
+    // The oldest sample is a real one only from the edge after RESET_DEPTH edges, since the lane's reset
+    // pipeline holds whatever it powered up with until the first sampled reset reaches its end.
+    if (edges_seen > RESET_DEPTH && lane_reset) begin
       if (!lane_reset_before || !judged)
         reset_edge = core_edge;
       judged = 1;
