@@ -49,8 +49,13 @@ top-cts: top-place $(TOP_BUILD)/lane_clock.txt
 top-grt: top-cts
 	$(TOP_FLOW) grt
 
+# TOP_ROUTE_ITERATIONS stops the detailed router after that many passes, with whatever markers are left.
+TOP_ROUTE_ITERATIONS ?=
+TOP_ROUTE_ARGS = $(if $(TOP_ROUTE_ITERATIONS),DETAILED_ROUTE_ARGS='-droute_end_iter $(TOP_ROUTE_ITERATIONS) \
+	-drc_report_iter_step 1 -verbose 1')
+
 top-route: top-grt
-	$(TOP_FLOW) route
+	$(TOP_FLOW) $(TOP_ROUTE_ARGS) route
 
 top-final: top-route
 	$(TOP_FLOW) finish

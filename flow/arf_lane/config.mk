@@ -31,7 +31,10 @@ export ADDER_MAP_FILE          =
 # FLOORPLAN
 export DIE_AREA  = 0 0 108.432 111.24
 export CORE_AREA = 0.216 0.27 108.216 110.97
-export LANE_OUTER_COLUMN = 27.864
+# The outer column holds the window, the comparators and the stream's hold buffers, about 2,300 um2 after the
+# tree, against 1,400 um2 for the spine-side column. At 27.9 um it overflowed into the band between the source
+# channel mouths and global routing stalled at 474 edges. At 32.0 um both columns are near 65%.
+export LANE_OUTER_COLUMN = 32.022
 export LANE_PIN_CHANNEL  = 10.0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -58,6 +61,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 # CLOCK TREE
 # The tree runs on M4 and M5. Timing repair waits until the SDC has been read again with the tree built.
 # BUFx12f and BUFx16f with clusters of 30 gave 40 ps less insertion at SS than the stock BUFx24 tree.
+# With the wider outer column, a cluster diameter of 40 or 50 um put a leaf buffer on the north edge above an
+# SRAM, out of reach of legalisation (DPL-0036), so clusters are held to 25 um.
 export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/lane_pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/lane_post_cts.tcl
@@ -65,7 +70,7 @@ export LANE_SDC               = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L \
                   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -sink_clustering_size 30 -sink_clustering_max_diameter 50
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 25
 
 # TIMING REPAIR
 # Hold inside the lane reads 4 to 6 ps worse in flat timing than alone, so the lane keeps 12 ps.

@@ -75,6 +75,7 @@ foreach spec $::env(SCAN_CHAINS) {
 
 set records {}
 set stitched 0
+set port_buffers {}
 dict for {clock ports} $chains_by_clock {
   if {![dict exists $scan_flops $clock]} {
     error "no scan flop is clocked from port $clock"
@@ -228,10 +229,9 @@ dict for {clock ports} $chains_by_clock {
       }
     }
 
-    # Timing repair takes out a buffer that only a port has, which leaves the chain's last flop on the pin.
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch 1
+        lappend port_buffers [$iterm getInst]
       }
     }
 
@@ -240,6 +240,14 @@ dict for {clock ports} $chains_by_clock {
     puts "Scan chain $scan_in -> $scan_out on $clock: $length flops, $length inversions"
     lappend records [list $clock $scan_in $scan_out $length $order]
   }
+}
+
+# PORT BUFFERS
+# Timing repair takes out a buffer that only a port has, which leaves the chain's last flop on the pin.
+# global_connect skips dont_touch cells, so the new buffers get their supplies first.
+global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
 }
 
 set total [llength [concat {*}[dict values $scan_flops]]]
