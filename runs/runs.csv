@@ -18,3 +18,6 @@ arf_top_power_1,arf_top,place,working tree with scratch N=6 lane views,,,,,,,own
 arf_top_route_2c,arf_top,route,working tree with scratch N=6 lane views at density 0.50 and one site of padding (adopted),0.86,0.0,,0,6054,,first detailed pass 6054 markers in 33.6 min with 258737 um of wire; global route met setup and hold with 2236 hold buffers; second pass not finished
 arf_lane_route_2a,arf_lane,route,24e1c23,,,,474,5017,,detailed route on 12 threads stopped in its fourth pass with 5017 markers at 90% of the pass after 18596 7579 and 6930
 arf_lane_route_2b,arf_lane,route,4fdbd15 with LANE_ROUTE_ITERATIONS=3,-87.6,-5841.9,2.8,474,4309,4296.3,three-pass route to a dirty GDS; hold buffers 10.04% of cell area; SRAM-inclusive spread 85.7 ps at SS
+arf_lane_signoff_1,arf_lane,signoff,ae2a5cc (database of arf_lane_route_2b),-91.5,-1677.0,1.8,,4309,4296.3,SIGNOFF FAIL with 13 checks passed; seven checks stopped on a buffer and net of the same name and the bench's model judged reset one edge early at power-up
+arf_lane_cts_3,arf_lane,cts,5d19933 (outer column 32.022 um and 25 um clusters),-42.3,-306.4,7.2,,,,5977 hold buffers; register spread 110.3 ps before balance and 58.4 ps after; 50 um and 40 um clusters failed legalisation with DPL-0036
+arf_lane_grt_3,arf_lane,grt,5d19933 (outer column 32.022 um and 25 um clusters),-37.0,-353.8,8.3,99,,,43 edges after the first route and 99 after repair and a second route against 474 with the 27.9 um column
