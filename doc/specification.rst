@@ -294,6 +294,14 @@ south. The band and the two columns must therefore stay joined. An SRAM pin
 channel narrower than 14 um is kept free of cells, because the stock tap
 script gives it no tap rows.
 
+The SRAM rows start 32.0 um from the outer edge, which leaves 16.3 um for the
+spine-side column. After the clock tree the outer column holds about
+2,300 um2 (window, comparators with their registers, and the stream inputs'
+hold buffers) and the spine-side column about 1,400 um2, so both run near 65%.
+With the rows at 27.9 um the outer column reached 75%, two comparators spilled
+into the band between the source channel mouths, and global routing
+overflowed there (run records ``arf_lane_grt_2`` and ``arf_lane_grt_3``).
+
 We define starting utilisation as the standard-cell area of the scan-inserted
 netlist over the core area less the SRAMs and their halos, and measure it with
 the project's own script. The lane outline follows from the estimated cell area
