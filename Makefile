@@ -37,6 +37,10 @@ clean:
 # project's own scripts read both levels' sign-off netlists and parasitics. Every step runs even when one before
 # it failed, each leaves its verdict in build/signoff/status, and the target fails if any step did.
 SIGNOFF_STATUS = build/signoff/status
+
+# With SIGNOFF_FLAGS=--record each level's run writes its main figures to runs/signoff.csv, which the record
+# check of later runs compares against.
+SIGNOFF_FLAGS ?=
 signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1)" && \
 	if ( $(2) ) > build/signoff/$(1).log 2>&1; then echo PASS > $(SIGNOFF_STATUS)/$(1); \
 	else echo FAIL > $(SIGNOFF_STATUS)/$(1); fi; echo "$$(cat $(SIGNOFF_STATUS)/$(1))  $(1)"

@@ -90,7 +90,7 @@ $(LANE_VIEWS)/arf_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_views.
 lane-views: $(LANE_VIEWS)/arf_lane.lef
 
 lane-signoff: lane-views
-	signoff run signoff/arf_lane.toml -j 4 --out build/signoff/arf_lane
+	signoff run signoff/arf_lane.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/arf_lane
 
 lane: lane-views
 

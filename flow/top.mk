@@ -13,7 +13,7 @@ TOP_PICTURE = klayout -b -r flow/scripts/layout_image.py -rd table=$(TOP_REPORTS
 	-rd image=$(TOP_REPORTS)/$(1)_layout.png
 
 .PHONY: top-synth top-floorplan top-power-sources top-place top-reports top-cts top-grt top-route top-final \
-	top-route-reports top-early top-signoff top-clean
+	top-merge top-route-reports top-early top-signoff top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -60,6 +60,10 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# The lane's GDS joins the top's only in the last merge, so a lane routed again needs no more than this.
+top-merge:
+	$(TOP_FLOW) do-gds
+
 top-route-reports: top-final
 	$(TOP_FLOW) run RUN_SCRIPT=flow/arf_top/place_report.tcl RUN_LOG_NAME_STEM=route_report REPORT_STAGE=route
 	$(call TOP_PICTURE,route)
@@ -68,7 +72,7 @@ top-early: top-place
 	TMPDIR=/tmp signoff run signoff/arf_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/early
 
 top-signoff: top-final
-	TMPDIR=/tmp signoff run signoff/arf_top.toml -j 4 --out build/signoff/arf_top
+	TMPDIR=/tmp signoff run signoff/arf_top.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/arf_top
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_BUILD)/lane_clock.*

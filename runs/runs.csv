@@ -21,3 +21,5 @@ arf_lane_route_2b,arf_lane,route,4fdbd15 with LANE_ROUTE_ITERATIONS=3,-87.6,-584
 arf_lane_signoff_1,arf_lane,signoff,ae2a5cc (database of arf_lane_route_2b),-91.5,-1677.0,1.8,,4309,4296.3,SIGNOFF FAIL with 13 checks passed; seven checks stopped on a buffer and net of the same name and the bench's model judged reset one edge early at power-up
 arf_lane_cts_3,arf_lane,cts,5d19933 (outer column 32.022 um and 25 um clusters),-42.3,-306.4,7.2,,,,5977 hold buffers; register spread 110.3 ps before balance and 58.4 ps after; 50 um and 40 um clusters failed legalisation with DPL-0036
 arf_lane_grt_3,arf_lane,grt,5d19933 (outer column 32.022 um and 25 um clusters),-37.0,-353.8,8.3,99,,,43 edges after the first route and 99 after repair and a second route against 474 with the 27.9 um column
+arf_lane_route_3,arf_lane,route,5d19933 (global route of arf_lane_grt_3),-56.1,-1029.1,,99,123,,thirteen passes on eight threads in 73 min; flow's final report; the slow view reads -27.5 ps on a stream input
+arf_top_route_3,arf_top,route,5d19933 on the views of arf_lane_route_2b with the GDS of arf_lane_route_3,-26.7,-227.4,,0,4,,twenty-one passes on seven threads in 69 min; four M5 markers at two AHB pins beside VSS at the south edge
