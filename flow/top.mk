@@ -13,7 +13,7 @@ TOP_PICTURE = klayout -b -r flow/scripts/layout_image.py -rd table=$(TOP_REPORTS
 	-rd image=$(TOP_REPORTS)/$(1)_layout.png
 
 .PHONY: top-synth top-floorplan top-power-sources top-place top-reports top-cts top-grt top-route top-final \
-	top-merge top-route-reports top-early top-signoff top-clean
+	top-merge top-refinish top-route-reports top-early top-signoff top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -62,6 +62,11 @@ top-final: top-route
 
 # The lane's GDS joins the top's only in the last merge, so a lane routed again needs no more than this.
 top-merge:
+	$(TOP_FLOW) do-gds
+
+# Finishing again from the routed database, after a change to the finishing hooks.
+top-refinish:
+	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
 top-route-reports: top-final

@@ -2,3 +2,6 @@
 # the kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# SUPPLY PINS
+source [file join [file dirname [info script]] .. scripts supply_connect.tcl]

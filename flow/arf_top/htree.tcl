@@ -125,6 +125,7 @@ foreach iterm [$source getITerms] {
 # TREE NETS FOR CTS
 # CTS builds only the nets listed here and leaves the H-tree as placed. Every gated clock needs its own entry,
 # or its registers hang unbuffered off the gate.
+global_connect
 set_dont_touch [get_cells htree_*]
 set_dont_touch [get_nets {core_clk_trunk core_clk_root core_clk_north core_clk_south core_clk_u_lane*}]
 
