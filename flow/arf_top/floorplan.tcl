@@ -55,10 +55,25 @@ foreach lane $lanes {
 set centre [expr {floor(($die_width / 2 - 0.016) / 0.064) * 0.064 + 0.016}]
 place_pin -pin_name core_clk -layer M7 -location [list $centre 0.25] -pin_size {0.032 0.5}
 
+# The top's M5 straps (pdn.tcl) come in VDD and VSS pairs 0.312 um wide, every 5.4 um from 1.5 um past the
+# core's west edge, and start just above the pins. A pin under a strap's end breaks its end-of-line spacing, so
+# the row steps past each pair with 0.1 um to spare.
+set ::strap_start [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + 1.5}]
+proc clear_of_straps {x} {
+  set offset [expr {fmod($x - $::strap_start, 5.4)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + 5.4}]
+  }
+  return [expr {$offset > 0.312 + 0.112 && $offset < 5.4 - 0.112}]
+}
+
 proc place_south_row {patterns start step} {
   set x $start
   foreach pattern $patterns {
     foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+      while {![clear_of_straps $x]} {
+        set x [expr {$x + $step}]
+      }
       place_pin -pin_name $name -layer M5 -location [list $x 0.25] -pin_size {0.024 0.5}
       set x [expr {$x + $step}]
     }

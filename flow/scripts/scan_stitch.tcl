@@ -165,12 +165,24 @@ dict for {clock ports} $chains_by_clock {
     }
 
     # SCAN IN
-    # A port buffer may already stand between the port and the chain.
-    set source [[$block findBTerm $scan_in] getNet]
-    foreach iterm [$source getITerms] {
+    # A port buffer may already stand between the port and the chain. An unread port has none, so one is added.
+    set port_net [[$block findBTerm $scan_in] getNet]
+    set source $port_net
+    foreach iterm [$port_net getITerms] {
       if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set source [[[$iterm getInst] findITerm Y] getNet]
+        lappend port_buffers [$iterm getInst]
       }
+    }
+    if {$source eq $port_net} {
+      set index [string map {[ {} ] {}} [string range $scan_in [string first \[ $scan_in] end]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+      $buffer setLocation [expr {round($in_x * $dbu)}] [expr {round($in_y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set source [odb::dbNet_create $block scan_in_net_$index]
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $source
+      lappend port_buffers $buffer
     }
 
     # LINKS
