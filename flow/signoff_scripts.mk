@@ -65,10 +65,10 @@ FLAT_TOP_OUT     ?= build/signoff/arf_top
 FLAT_LANE_OUT    ?= build/signoff/arf_lane
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_OUT)/layout/final.v
-FLAT_TOP_SPEF_slow  ?= $(FLAT_TOP_OUT)/parasitics/slow.spef
-FLAT_TOP_SPEF_fast  ?= $(FLAT_TOP_OUT)/parasitics/fast.spef
-FLAT_LANE_SPEF_slow ?= $(FLAT_LANE_OUT)/parasitics/slow.spef
-FLAT_LANE_SPEF_fast ?= $(FLAT_LANE_OUT)/parasitics/fast.spef
+FLAT_TOP_SPEF_slow  ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast  ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
+FLAT_LANE_SPEF_slow ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
+FLAT_LANE_SPEF_fast ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
 FLAT_LIBERTY_slow = $(call asap7_liberty,SS) $(ASAP7_LIBS)/fakeram_256x64.lib
 FLAT_LIBERTY_fast = $(call asap7_liberty,FF) $(ASAP7_LIBS)/fakeram_256x64.lib
 

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD = build/arf_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/arf_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/arf_top/base
-TOP_CORES ?= 4
+TOP_CORES ?= 7
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_FLOW = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/arf_top/config.mk \
 	WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -50,7 +50,7 @@ top-grt: top-cts
 	$(TOP_FLOW) grt
 
 # TOP_ROUTE_ITERATIONS stops the detailed router after that many passes, with whatever markers are left.
-TOP_ROUTE_ITERATIONS ?=
+TOP_ROUTE_ITERATIONS ?= 20
 TOP_ROUTE_ARGS = $(if $(TOP_ROUTE_ITERATIONS),DETAILED_ROUTE_ARGS='-droute_end_iter $(TOP_ROUTE_ITERATIONS) \
 	-drc_report_iter_step 1 -verbose 1')
 

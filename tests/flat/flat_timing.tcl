@@ -103,6 +103,22 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated [regexp -inline -all -line {^ +(\S+)$} $annotation]
 set unannotated [lmap {line name} $unannotated { set name }]
+
+# The tree builder's dummy loads drive nothing, so their outputs have no load to annotate.
+set floating 0
+set unannotated [lmap name $unannotated {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction != output"]] : 0}]
+    if {$loads == 0 && (![llength $net] || ![llength [get_ports -quiet -of_objects $net]])} {
+      incr floating
+      continue
+    }
+  }
+  set name
+}]
+puts "Parasitics $scenario: $floating unconnected outputs left out"
 set limit $::env(FLAT_UNANNOTATED_MAX)
 set count [llength $unannotated]
 result [expr {$count <= $limit}] \

@@ -7,48 +7,62 @@ byte ratios in SRAM tables that decay every epoch, matches each packet against p
 (`arf_top`) holding four copies of one hardened lane partition (`arf_lane`, six 256x64 SRAMs each) around a spine with
 an AHB-Lite slave, an epoch timer and a 512-entry mitigation map.
 
-The design is **not signed off**. Both levels are placed, their clock trees are built and both are globally routed.
-The lane's detailed route does not converge yet: global routing leaves overflow at the source banks' pin channels, and
-the router removes about a quarter of its markers a pass. The lane has a first GDS from a route stopped after four
-passes with 4,309 markers. No level has a clean GDS or a full `signoff run`, and the RTL freeze is not declared,
-because the lane outline has not yet been shown to route. The table below says what has been
+The design is **not signed off**. Both levels have been taken to GDS and through a full `signoff run`, and both
+verdicts are SIGNOFF FAIL. Every failure stands in `signoff/pending` with its figure. The lane's route ends with 123
+markers after thirteen passes of the router, and the top's with 4. Timing misses by -51.7 ps in the lane (stream
+inputs that carry hold chains) and by -29.0 ps in flat timing across both levels. The table below says what has been
 measured and by which run.
 
 ![Routed lane](runs/arf_lane_route.png)
 
-*The lane after a route stopped at four passes (108.4 x 111.2 um, run `arf_lane_route_2b`): the SRAM rows north and
-south, the band between them, and the router's markers (white) at the mouths of the source pin channels and in the
-outer column's north-west corner. The placed top is in `runs/arf_top_place.png`.*
+*The routed lane (108.4 x 111.2 um, run `arf_lane_route_3`): SRAM rows north and south, the band between them, the
+outer column on the left and the spine-side column on the right. The router's last markers are the white cluster in
+the outer column's north-west corner. `runs/arf_top_route.png` shows the routed top's cells by unit, drawn by
+`flow/scripts/layout_image.py`.*
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`. A figure taken before routing is marked as an estimate. The
-SRAM has a typical timing view only, so every timing figure that involves it rests on that view with a 10% derate.
+Figures come from the runs named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing
+figure that involves it rests on that view with a 10% derate. The lane figures come from `signoff run` on the routed
+lane of `arf_lane_route_3` and the top figures from `signoff run` on the routed top of `arf_top_route_3`, unless
+another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per lane | at least 600 Mpps (595 Mpps line rate) | 600.02 Mpps | bench `test=workload` |
 | latency, last beat to verdict | at most 11 cycles | 9 cycles | every bench run |
-| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | +7.0 ps after CTS (placement RC), -54.1 ps after global route with overflow (estimates) | `arf_lane_cts_2b`, `arf_lane_grt_2b` |
-| lane hold at FF | 0 ps | +10.5 ps after CTS, -21.2 ps after global route (estimates) | `arf_lane_cts_2b`, `arf_lane_grt_2b` |
-| lane cells | about 26,000 (limit 52,000) | 29,246 at N = 6 | `runs/first_synthesis.rst` |
+| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | -51.7 ps, 57 endpoints, TNS -711 ps | `signoff run`, lane |
+| lane hold at FF | 0 ps | -0.26 ps, one endpoint | `signoff run`, lane |
+| top setup at SS (lanes as timing views) | 0 ps | -26.7 ps, 22 endpoints | `signoff run`, top |
+| flat setup at SS, both levels | 0 ps | -29.0 ps, TNS -610.5 ps | `make flat-timing` |
+| flat hold at FF, both levels | 0 ps | func -0.3 ps; shift -204 ps on the bridge synchronisers | `make flat-timing` |
+| lane cells | about 26,000 (limit 52,000) | 29,053 in synthesis | `signoff run`, lane |
 | top's own cells | about 14,000 (limit 28,000) | 16,033 | `runs/first_synthesis.rst` |
-| lane starting utilisation | 54% | 54.1% | `arf_lane_floorplan_1` |
+| lane starting utilisation | 54% | 53.9% | `make check-floorplan` |
 | channel between partitions | at most 12 um | 11.88 um | `arf_top_floorplan_1` |
-| SLVT share | at most 28% of cells | 0.49% of the routed lane | `arf_lane_route_2b` |
-| hold buffers | under 10% of cell area | lane 10.04% (5,915 cells) routed, over; top 4.4% after CTS (estimate) | `arf_lane_route_2b`, `arf_top_cts_2` |
-| tap arrivals | within 15 ps | 0.5 ps after CTS, on lane views from the placed lane (estimate) | `arf_top_cts_1` |
-| insertion delay | at most 590 ps | latest spine register 597 ps at SS with derate, on lane views from the placed lane (estimate, over) | `arf_top_route_2a` |
-| core-domain skew | at most 100 ps | lane alone 85.7 ps at SS with SRAM pins, against its 65 ps share (dirty route) | `arf_lane_route_2b` |
-| H-tree layers | M6 and M7 only | not yet routed | |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | top 1.16% on the placed top at 45 mW a lane, own analysis (estimate) | `arf_top_power_1` |
-| global route overflow | none | lane 474 edges, top 0 | `arf_lane_grt_2b`, `arf_top_route_2c` |
-| detailed route markers | none | lane 4,309 after four passes, not converged; top 1,660 after two passes on scratch lane views | `arf_lane_route_2b`, `arf_top_route_2a` |
-| lane setup after routing, SS | 0 ps | -87.6 ps, flow's extraction on the dirty route | `arf_lane_route_2b` |
-| top setup at SS after global route | 0 ps | +0.86 ps on lane views from the placed lane (estimate) | `arf_top_route_2c` |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 17, lane 28 and 15 | `signoff --only mutants` |
-| coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the placed netlists | `tests/scan` |
+| SLVT share | at most 28% of cells | lane 0.45%, top 0% | `make check-lane-routed`, `make check-top-routed` |
+| hold buffers | under 10% of cell area | lane 10.25% (over), top 3.44% | `make check-lane-routed`, `make check-top-routed` |
+| tap arrivals | within 15 ps | 1.7 ps at SS and at FF | `make check-top-routed` |
+| insertion delay | at most 590 ps | 470.6 ps at SS | `make check-top-routed` |
+| core-domain skew | at most 100 ps | 66.8 ps at SS, 63.1 ps at FF, SRAM pins included | `make check-top-routed` |
+| H-tree layers | M6 and M7 only | also 42.6 um on M4 and 141.9 um on M5 (over) | `make check-top-routed` |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.91% VDD, 0.49% VSS | `signoff run`, lane |
+| global route overflow | none | lane 99 edges, top 0 | `arf_lane_grt_3`, `arf_top_route_3` |
+| detailed route markers | none | lane 123, top 4 | `arf_lane_route_3`, `arf_top_route_3` |
+| mutants | 26 of 30 and 14 of 20 | lane 93% and 75% | `signoff run`, lane |
+| coverage | 90% lines and branches | lane 98.7% and 97.9% | `signoff run`, lane |
+| scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the routed netlists | `make scan-lane scan-top` |
+
+## RTL freeze
+
+The RTL is frozen at commit 4fc12fc, the last change under `rtl/`. From here an RTL change needs a reason from a
+report, a review or a failing test. The freeze fixes these outlines, which `signoff/arf_lane.toml` and
+`signoff/arf_top.toml` hold as goals on the die area:
+
+| level | outline | growth slack |
+|---|---|---|
+| `arf_lane` | 108.432 um x 111.24 um | 131 um2 of cell area (3.5%) before the starting utilisation passes 56% |
+| `arf_top` | 258.336 um x 257.04 um | none beyond the lanes' own; the channel between lanes is 11.88 um of the 12 um allowed |
 
 ## Tools
 
@@ -72,11 +86,15 @@ its early sign-off.
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
 | `make lane-final`, `make lane-views` | the lane to GDS, and its LEF abstract and Liberty per corner |
 | `make top-final` | the top to GDS with the lane as a hardened macro |
+| `make top-merge`, `make top-refinish` | the top's GDS merge again, or its finishing steps and merge, after a lane route |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts |
 | `make checks` | floorplan, clock-tree and routed-layout targets of both levels |
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
 
-`build/` holds every result and is rebuilt from committed files.
+`build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and `TOP_ROUTE_ITERATIONS`
+stop each level's detailed router after that many passes (12 and 20 by default, as in the runs above), and `SIGNOFF_FLAGS=--record`
+lets the sign-off runs write their figures to `runs/signoff.csv`. What `signoff` and the project's own scripts
+still fail on is listed in `signoff/pending`, the scripts' rows under keys without a colon.
 
 ## Layout of the repository
 
