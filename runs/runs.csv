@@ -23,3 +23,6 @@ arf_lane_cts_3,arf_lane,cts,5d19933 (outer column 32.022 um and 25 um clusters),
 arf_lane_grt_3,arf_lane,grt,5d19933 (outer column 32.022 um and 25 um clusters),-37.0,-353.8,8.3,99,,,43 edges after the first route and 99 after repair and a second route against 474 with the 27.9 um column
 arf_lane_route_3,arf_lane,route,5d19933 (global route of arf_lane_grt_3),-56.1,-1029.1,,99,123,,thirteen passes on eight threads in 73 min; flow's final report; the slow view reads -27.5 ps on a stream input
 arf_top_route_3,arf_top,route,5d19933 on the views of arf_lane_route_2b with the GDS of arf_lane_route_3,-26.7,-227.4,,0,4,,twenty-one passes on seven threads in 69 min; four M5 markers at two AHB pins beside VSS at the south edge
+arf_lane_signoff_2,arf_lane,signoff,f8374b2 (database of arf_lane_route_3),-51.7,-711.0,-0.3,,123,4288.9,SIGNOFF FAIL with 22 checks passed; routing drc lvs slack and clocks fail; IR drop 0.91% VDD and 0.49% VSS
+arf_top_signoff_1,arf_top,signoff,f8374b2 (database of arf_top_route_3),-26.7,-227.4,-293.0,0,4,2720.2,SIGNOFF FAIL with 22 checks passed; grid ir routing drc slack electrical and levels fail; hold figure is shift mode
+flat_timing_1,both,flat,82f8041 (sign-off netlists and parasitics of arf_lane_signoff_2 and arf_top_signoff_1),-29.0,-610.5,-0.3,,,,func at SS and FF; shift hold -293 ps at SS on the bridge synchronisers
