@@ -26,3 +26,4 @@ arf_top_route_3,arf_top,route,5d19933 on the views of arf_lane_route_2b with the
 arf_lane_signoff_2,arf_lane,signoff,f8374b2 (database of arf_lane_route_3),-51.7,-711.0,-0.3,,123,4288.9,SIGNOFF FAIL with 22 checks passed; routing drc lvs slack and clocks fail; IR drop 0.91% VDD and 0.49% VSS
 arf_top_signoff_1,arf_top,signoff,f8374b2 (database of arf_top_route_3),-26.7,-227.4,-293.0,0,4,2720.2,SIGNOFF FAIL with 22 checks passed; grid ir routing drc slack electrical and levels fail; hold figure is shift mode
 flat_timing_1,both,flat,82f8041 (sign-off netlists and parasitics of arf_lane_signoff_2 and arf_top_signoff_1),-29.0,-610.5,-0.3,,,,func at SS and FF; shift hold -293 ps at SS on the bridge synchronisers
+arf_top_signoff_1b,arf_top,signoff,cfb68d4 (arf_top_route_3 finished again with the supply fix),,,,0,4,,partial run: grid and ir pass with 1.12% VDD and 0.85% VSS drop; routing and electrical fail as before

@@ -76,6 +76,16 @@ count now leaves out outputs without a load, and the self-test still catches
 its four damaged inputs. It also named sign-off's parasitics ``slow.spef``
 and ``fast.spef``, where signoff 1.6d writes ``SS.spef`` and ``FF.spef``.
 
+After ``make top-refinish`` a partial run (``arf_top_signoff_1b``, ``--only
+grid,ir,power,lvs,routing,electrical,goals``) passed grid and ir::
+
+    drop/VDD pass 1.1243 % (at most 2), 7.87 mV at u_lane1 (61.416, 70.74)
+    drop/VSS pass 0.85086 % (at most 2), 5.96 mV at u_lane3 (197.112, 70.74)
+
+Its power counts each lane at the 43.54 mW of the lane's own run (177 mW in
+all). routing and electrical failed as before, and goals could not be judged
+in a partial run, which measures neither the bench nor the die.
+
 Not run: a second full top run after ``make top-refinish`` (only the checks
 that the change touches were run again), and the top on the lane's new timing
 views from placement onward.

@@ -46,7 +46,7 @@ another run is named.
 | insertion delay | at most 590 ps | 470.6 ps at SS | `make check-top-routed` |
 | core-domain skew | at most 100 ps | 66.8 ps at SS, 63.1 ps at FF, SRAM pins included | `make check-top-routed` |
 | H-tree layers | M6 and M7 only | also 42.6 um on M4 and 141.9 um on M5 (over) | `make check-top-routed` |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.91% VDD, 0.49% VSS | `signoff run`, lane |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.91% VDD, 0.49% VSS; top 1.12% VDD, 0.85% VSS; 2.03% in all on VDD | `signoff run`, lane; `arf_top_signoff_1b` |
 | global route overflow | none | lane 99 edges, top 0 | `arf_lane_grt_3`, `arf_top_route_3` |
 | detailed route markers | none | lane 123, top 4 | `arf_lane_route_3`, `arf_top_route_3` |
 | mutants | 26 of 30 and 14 of 20 | lane 93% and 75% | `signoff run`, lane |
