@@ -18,7 +18,7 @@ LANE_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_
 LANE_OPENROAD = openroad -exit -no_init -no_splash -threads $(LANE_CORES)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-reports lane-route-picture lane-early lane-cts lane-grt \
-	lane-route lane-final lane-views lane-signoff lane lane-clean lane-force
+	lane-route lane-final lane-views lane-eco lane-signoff lane lane-clean lane-force
 
 # STAGES
 # Only synthesis goes through the flow's own dependencies on the RTL. Each later stage runs from the
@@ -88,6 +88,23 @@ $(LANE_VIEWS)/arf_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_views.
 	done
 
 lane-views: $(LANE_VIEWS)/arf_lane.lef
+
+# HOLD BUFFER ECO
+# Hold buffers that the routed lane does not need come out of a copy of it, in a build folder of its own.
+LANE_ECO_WORK    = $(CURDIR)/build/arf_lane_eco
+LANE_ECO_RESULTS = $(LANE_ECO_WORK)/results/asap7/arf_lane/base
+LANE_ECO_ROUTE_ITERATIONS ?= 8
+LANE_ECO_FLOW = $(MAKE) --no-print-directory -C /opt/orfs/flow DESIGN_CONFIG=$(CURDIR)/flow/arf_lane/config.mk \
+	PROJECT_DIR=$(CURDIR) WORK_HOME=$(LANE_ECO_WORK) NUM_CORES=$(LANE_CORES) DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_eco_hold.tcl
+	mkdir -p $(LANE_ECO_RESULTS)
+	$(LANE_ECO_FLOW) LANE_ECO_SOURCE=$(LANE_RESULTS) LANE_ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_eco_hold.tcl RUN_LOG_NAME_STEM=lane_eco_hold
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	$(LANE_ECO_FLOW) do-6_report do-gds
+
+lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
 
 lane-signoff: lane-views
 	signoff run signoff/arf_lane.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/arf_lane

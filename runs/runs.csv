@@ -27,3 +27,4 @@ arf_lane_signoff_2,arf_lane,signoff,f8374b2 (database of arf_lane_route_3),-51.7
 arf_top_signoff_1,arf_top,signoff,f8374b2 (database of arf_top_route_3),-26.7,-227.4,-293.0,0,4,2720.2,SIGNOFF FAIL with 22 checks passed; grid ir routing drc slack electrical and levels fail; hold figure is shift mode
 flat_timing_1,both,flat,82f8041 (sign-off netlists and parasitics of arf_lane_signoff_2 and arf_top_signoff_1),-29.0,-610.5,-0.3,,,,func at SS and FF; shift hold -293 ps at SS on the bridge synchronisers
 arf_top_signoff_1b,arf_top,signoff,cfb68d4 (arf_top_route_3 finished again with the supply fix),,,,0,4,,partial run: grid and ir pass with 1.12% VDD and 0.85% VSS drop; routing and electrical fail as before
+arf_lane_eco_1,arf_lane,eco,on a copy of arf_lane_route_3 (flow/scripts/lane_eco_hold.tcl),-16.9,-36.3,-0.3,,19,4228.4,831 hold buffers out in five rounds (10.25% to 8.97% of cell area); timing before reroute; route stopped halfway through its sixth pass with 19 markers

@@ -1,0 +1,276 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# ROUTED LANE
+# The flow's extraction serves both corners, as it does for sign-off.
+set source $::env(LANE_ECO_SOURCE)
+read_db $source/6_final.odb
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_hold_buffer {inst} {
+  return [expr {[string match hold* [lindex [split [$inst getName] /] end]]
+    && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc report_lane {stage} {
+  global block dbu
+  set hold_count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts [format "%s: %d hold buffers, %.1f of %.1f um2 (%.2f%%)" $stage $hold_count $hold_area $cell_area \
+    [expr {100.0 * $hold_area / $cell_area}]]
+  foreach corner $::env(CORNERS) {
+    puts [format "%s: %s setup %.1f ps (tns %.1f), hold %.1f ps" $stage $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min]]
+  }
+}
+
+# Earliest arrival and worst slack of each corner at a pin, in seconds.
+proc pin_times {pin side} {
+  set times {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set corner [lindex [$path tag] 1]
+      set arrival [$path arrival]
+      set slack [$path slack]
+      if {[dict exists $times $corner]} {
+        lassign [dict get $times $corner] earliest worst
+        set arrival [expr {min($arrival, $earliest)}]
+        set slack [expr {min($slack, $worst)}]
+      }
+      dict set times $corner [list $arrival $slack]
+    }
+    $paths finish
+  }
+  return $times
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Hold buffers downstream of a buffer, through logic up to the next register or macro.
+proc buffers_after {inst} {
+  set found {}
+  set queue [list $inst]
+  set seen [dict create $inst 1]
+  while {[llength $queue] && [dict size $seen] < 400} {
+    set queue [lassign $queue current]
+    foreach out [$current getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$out getNet] getITerms] {
+        set next [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen $next]} {
+          continue
+        }
+        dict set seen $next 1
+        if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
+          continue
+        }
+        if {[is_hold_buffer $next]} {
+          lappend found [$next getName]
+        }
+        lappend queue $next
+      }
+    }
+  }
+  return $found
+}
+
+# Nets on a scan port or on the clock are left alone, with their buffers.
+proc is_fixed_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Guides of a net, to hand on to the net that it merges into.
+proc net_guides {net} {
+  return [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isConnectedToTerm]
+  }]
+}
+
+report_lane before
+
+# HOLD BUFFER REMOVAL
+# A buffer goes when every hold path through it keeps the margin at both corners without its delay. The delay
+# counts from its input to the latest load of its output, so the wire that goes with it is counted too.
+# Merged nets carry no parasitics until they are routed again, which reads hold early and setup late.
+set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+set touched {}
+set removed 0
+for {set round 1} {$round <= 20} {incr round} {
+  sta::find_requireds
+  set choice [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_hold_buffer $inst] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set input_net [$input getNet]
+    set output_net [$output getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [is_fixed_net $input_net] || [is_fixed_net $output_net]} {
+      continue
+    }
+    set start [pin_times [sta_pin $input] min]
+    set headroom 1.0
+    foreach load [$output_net getITerms] {
+      dict for {corner times} [pin_times [sta_pin $load] min] {
+        lassign $times arrival slack
+        if {[dict exists $start $corner]} {
+          set arrival [expr {$arrival - [lindex [dict get $start $corner] 0]}]
+        }
+        set headroom [expr {min($headroom, $slack - $arrival)}]
+      }
+    }
+    if {$headroom < $margin} {
+      continue
+    }
+
+    # One buffer a chain, the one on the worst setup path.
+    set setup 1.0
+    dict for {corner times} [pin_times [sta_pin $output] max] {
+      set setup [expr {min($setup, [lindex $times 1])}]
+    }
+    set chain $input_net
+    set driver [driver_of $chain]
+    while {$driver ne "NULL" && [is_hold_buffer [$driver getInst]]} {
+      set chain [[[$driver getInst] findITerm A] getNet]
+      set driver [driver_of $chain]
+    }
+    set chain [$chain getName]
+    if {![dict exists $choice $chain] || $setup < [lindex [dict get $choice $chain] 0]} {
+      dict set choice $chain [list $setup $inst]
+    }
+  }
+
+  # Two buffers in series on one path are never taken in the same round.
+  set picked {}
+  set after [dict create]
+  foreach candidate [lsort -real -index 0 [dict values $choice]] {
+    set inst [lindex $candidate 1]
+    if {[dict exists $after [$inst getName]]} {
+      continue
+    }
+    set downstream [buffers_after $inst]
+    set clash 0
+    foreach name $downstream {
+      if {$name in $picked} {
+        set clash 1
+      }
+    }
+    if {$clash} {
+      continue
+    }
+    foreach name $downstream {
+      dict set after $name 1
+    }
+    lappend picked [$inst getName]
+  }
+  if {![llength $picked]} {
+    break
+  }
+
+  set merges {}
+  foreach name $picked {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    lappend merges [list [$input_net getName] [$output_net getName] \
+      [concat [net_guides $input_net] [net_guides $output_net]]]
+  }
+  remove_buffers {*}$picked
+  set left [llength [get_cells -quiet $picked]]
+  incr removed [expr {[llength $picked] - $left}]
+  puts "round $round: [expr {[llength $picked] - $left}] of [llength $picked] buffers removed"
+
+  # Global routing can't start again from this database (GRT-0703), so the surviving net takes both nets'
+  # guides, which meet at the buffer, and the detailed router routes it inside them.
+  foreach merge $merges {
+    lassign $merge input_name output_name guides
+    set net [$block findNet $input_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet $output_name]
+    }
+    lappend touched [$net getName]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide [lsort -unique $guides] {
+      lassign $guide layer via_layer x0 y0 x1 y1 at_term
+      set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $created setIsConnectedToTerm $at_term
+    }
+  }
+}
+puts "hold buffers removed: $removed"
+report_lane after
+
+# REROUTE
+set rerouted 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets to route again: $rerouted"
+
+# LANE_ECO_ROUTE_ITERATIONS stops detailed routing after that many passes.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(LANE_ECO_ROUTE_ITERATIONS)] && $::env(LANE_ECO_ROUTE_ITERATIONS) ne ""} {
+  lappend route_args -droute_end_iter $::env(LANE_ECO_ROUTE_ITERATIONS)
+}
+detailed_route {*}$route_args
+
+# FILL AND SUPPLY PINS
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
