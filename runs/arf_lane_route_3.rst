@@ -37,3 +37,21 @@ setup TNS, flow's final report      -5,842 ps               -1,029 ps
 
 A second route of the same global route with a limit of 31 passes was
 started to see whether the router reaches zero.
+
+Thirty-one passes
+-----------------
+
+The same global route was routed again on six threads with a limit of 31
+passes (``-droute_end_iter 30``), while other runs shared the machine. The
+first thirteen passes gave the same counts as above, and the rest went::
+
+    pass     13  14  15  16  17  18  19  20  21  22  23  24  25  26  27  28  30
+    markers  85  65  43  51  51  13  13  13  10   9   9   9  79  16   9   9   9
+
+It took 2 hours 25 minutes. The nine markers left are all M4 spacing errors
+and shorts against VDD and VSS at x = 7.06 to 7.36 um, y = 102 to 109 um,
+where the M5 strap nearest the outer edge drops its via stack through M4 in the
+corner that holds the stream pins and their hold chains. More passes do not
+clear them; fewer hold buffers there (``arf_lane_eco_1``) or a strap moved off
+the pin corner would. This database was not taken to GDS and is not the one
+signed off.

@@ -28,3 +28,4 @@ arf_top_signoff_1,arf_top,signoff,f8374b2 (database of arf_top_route_3),-26.7,-2
 flat_timing_1,both,flat,82f8041 (sign-off netlists and parasitics of arf_lane_signoff_2 and arf_top_signoff_1),-29.0,-610.5,-0.3,,,,func at SS and FF; shift hold -293 ps at SS on the bridge synchronisers
 arf_top_signoff_1b,arf_top,signoff,cfb68d4 (arf_top_route_3 finished again with the supply fix),,,,0,4,,partial run: grid and ir pass with 1.12% VDD and 0.85% VSS drop; routing and electrical fail as before
 arf_lane_eco_1,arf_lane,eco,on a copy of arf_lane_route_3 (flow/scripts/lane_eco_hold.tcl),-16.9,-36.3,-0.3,,19,4228.4,831 hold buffers out in five rounds (10.25% to 8.97% of cell area); timing before reroute; route stopped halfway through its sixth pass with 19 markers
+arf_lane_route_3b,arf_lane,route,46aa214 flow (global route of arf_lane_grt_3) with 31 passes,,,,99,9,,six threads in 2 h 25 min; nine M4 markers against the power via stack at x = 7.2 um in the stream pin corner; not taken to GDS

@@ -10,8 +10,9 @@ an AHB-Lite slave, an epoch timer and a 512-entry mitigation map.
 The design is **not signed off**. Both levels have been taken to GDS and through a full `signoff run`, and both
 verdicts are SIGNOFF FAIL. Every failure stands in `signoff/pending` with its figure. The lane's route ends with 123
 markers after thirteen passes of the router, and the top's with 4. Timing misses by -51.7 ps in the lane (stream
-inputs that carry hold chains) and by -29.0 ps in flat timing across both levels. The table below says what has been
-measured and by which run.
+inputs that carry hold chains) and by -29.0 ps in flat timing across both levels. A hold-buffer ECO tried on a copy of
+the routed lane (`runs/arf_lane_eco_1.rst`) took the hold share from 10.25% to 8.97%, but it has not yet reached GDS.
+The table below says what has been measured and by which run.
 
 ![Routed lane](runs/arf_lane_route.png)
 
