@@ -48,9 +48,8 @@ The "before" figures agree with sign-off's (-51.7 ps, +17.3 ps and -0.26 ps).
 The router took ten minutes for pin access and about fourteen for each full
 pass. Its markers fell from 3,785 after the first pass to 41 after the fifth
 (348, 227, 86, 41, 41), against the 123 that the routed lane carries, and
-stood at 19 halfway through the sixth pass. The run was stopped there with
-the session that started it, so there is no filled database, GDS, extraction
-or sign-off run of the result.
+stood at 19 halfway through the sixth pass. The run was stopped there, so
+there is no filled database, GDS, extraction or sign-off run of the result.
 
 ``make lane-eco`` wraps the same commands with the lane's thread count. It has
 been expanded with ``make -n`` but not run.
