@@ -6,12 +6,6 @@ synth = "build/arf_lane/results/asap7/arf_lane/base/1_2_yosys.v"
 odb = "build/arf_lane/results/asap7/arf_lane/base/6_final.odb"
 gds = "build/arf_lane/results/asap7/arf_lane/base/6_final.gds"
 
-# OUTLINE
-# Fixed at RTL freeze: lane 108.432 um x 111.24 um.
-[[goal]]
-figure = "die_area_um2"
-max = 12062.0
-
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/arf_lane_func.sdc", "flow/constraints/arf_lane.sdc"]

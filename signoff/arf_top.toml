@@ -11,12 +11,6 @@ synth = "$top/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
-# OUTLINE
-# Fixed at RTL freeze: die 258.336 um x 257.04 um.
-[[goal]]
-figure = "die_area_um2"
-max = 66403.0
-
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/arf_top_func.sdc"]
