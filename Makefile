@@ -10,6 +10,7 @@ include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/signoff_scripts.mk
+include flow/handoff.mk
 
 # FUNCTION
 check-lock:

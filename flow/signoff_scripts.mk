@@ -81,15 +81,25 @@ flat_inputs = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_SDC=flow/co
 	FLAT_LIBERTY="$(FLAT_LIBERTY_$(strip $(2)))" FLAT_TOP_NETLIST=$(strip $(3)) FLAT_LANE_NETLIST=$(strip $(4)) \
 	FLAT_TOP_SPEF=$(strip $(5)) FLAT_LANE_SPEF=$(strip $(6)) FLAT_PROPAGATED=$(strip $(7)) FLAT_REPORTS=$(strip $(8)) \
 	FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX)
-flat_session = mkdir -p $(8) && $(call flat_inputs,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) \
+flat_session = mkdir -p $(8) && rm -f $(8)/classes.txt && $(call flat_inputs,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) \
 	$(OWN_STA) tests/flat/flat_timing.tcl > $(8)/sta.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)  ' $(8)/sta.log; [ $$status -eq 0 ] && grep -q '^PASS  flat timing' $(8)/sta.log
+
+# The path class tables of the four sessions in one file. A session that stopped before its classes fails here.
+flat_summary = missing=0; \
+	for scenario in func_slow func_fast shift_slow shift_fast; do \
+		if [ -s $(1)/$$scenario/classes.txt ]; then cat $(1)/$$scenario/classes.txt; \
+		else echo "$$scenario: no path classes, the session stopped before them"; missing=1; fi; \
+		echo; \
+	done > $(1)/summary.txt; \
+	echo "path classes by mode and corner in $(1)/summary.txt"; [ $$missing -eq 0 ]
 
 flat-timing:
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	( $(call flat_session,$(mode),$(corner),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(FLAT_TOP_SPEF_$(corner)),\
 		$(FLAT_LANE_SPEF_$(corner)),1,$(FLAT_WORK)/$(mode)_$(corner)) ) || failed=1;)) \
+	$(call flat_summary,$(FLAT_WORK)) || failed=1; \
 	exit $$failed
 
 # PLACED ESTIMATE

@@ -171,5 +171,132 @@ foreach {link patterns} $links {
   }
 }
 
+# PATH CLASSES
+# Every endpoint counts once, in the class of its worst path. Lane copies are told apart by instance name. A
+# spine register is on the fabric side when the tree from the hclk port reaches its clock pin, which also holds
+# in shift mode, where one test clock enters both clock ports.
+set spine_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![string match u_lane* $name]} {
+    dict set spine_clock_pins [string range $name 0 [string last / $name]-1] $name
+  }
+}
+set fabric {}
+set traced {}
+set nets [get_nets -quiet hclk]
+if {![llength $nets]} {
+  error "path classes $scenario: no net on the hclk port"
+}
+while {[llength $nets]} {
+  set next {}
+  foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [string last / $name]-1]
+    if {[dict exists $spine_clock_pins $instance] && [dict get $spine_clock_pins $instance] eq $name} {
+      dict set fabric $instance 1
+    }
+    set cell [get_cells -of_objects $pin]
+    set view [$cell liberty_cell]
+    set tree [expr {$view ne "NULL" && ([$view is_buffer] || [$view is_inverter] || [string match ICG* [$view name]])}]
+    if {$tree && ![dict exists $traced $instance]} {
+      dict set traced $instance 1
+      lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  set nets $next
+}
+puts "Path classes $scenario: [dict size $fabric] spine registers on the fabric clock"
+
+# {kind where}: {port NAME}, {lane u_laneN} or {spine core|fabric}.
+proc place_of {pin} {
+  set name [get_full_name $pin]
+  if {[$pin is_top_level_port]} {
+    return [list port $name]
+  }
+  if {[regexp {^(u_lane\d+)/} $name -> lane]} {
+    return [list lane $lane]
+  }
+  set instance [string range $name 0 [string last / $name]-1]
+  return [list spine [expr {[dict exists $::fabric $instance] ? "fabric" : "core"}]]
+}
+
+proc path_class {from to} {
+  lassign [place_of $from] from_kind from_where
+  lassign [place_of $to] to_kind to_where
+  set ports [lmap {kind where} [list $from_kind $from_where $to_kind $to_where] {
+    if {$kind ne "port"} continue
+    set where
+  }]
+  if {[lsearch -glob $ports scan_*] >= 0} { return "scan ports" }
+  if {[lsearch -glob $ports ahb_*] >= 0} { return "AHB ports" }
+  if {[string match rx* $from_where] && $to_kind eq "lane"} { return "stream input to lane" }
+  if {$from_kind eq "lane" && [string match vd* $to_where]} { return "lane to verdict port" }
+  if {$from_where eq "core_rst_n"} { return "core reset input" }
+  if {[llength $ports]} { return "other ports" }
+  switch -- $from_kind,$to_kind {
+    lane,lane { return [expr {$from_where eq $to_where ? "lane internal" : "lane to lane"}] }
+    spine,lane { return "spine to lane" }
+    lane,spine { return "lane to spine" }
+  }
+  if {$from_where ne $to_where} { return "bridge crossing" }
+  return "spine $from_where internal"
+}
+
+set classes {}
+foreach {check side} {setup max hold min} {
+  set worst_end {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    set to [get_property $end endpoint]
+    set key [get_full_name $to]
+    set slack [get_property $end slack]
+    if {![dict exists $worst_end $key] || $slack < [lindex [dict get $worst_end $key] 0]} {
+      dict set worst_end $key [list $slack [get_property $end startpoint] $to]
+    }
+  }
+  dict for {key entry} $worst_end {
+    lassign $entry slack from to
+    set class [path_class $from $to]
+    dict update classes $class row {
+      dict incr row $check,count
+      if {$slack < 0} {
+        dict incr row $check,failing
+      }
+      if {![dict exists $row $check,worst] || $slack < [dict get $row $check,worst]} {
+        dict set row $check,worst $slack
+        dict set row $check,path "[get_full_name $from] -> $key"
+      }
+    }
+  }
+}
+
+set file [open $reports/classes.txt w]
+puts $file [format "%-24s %10s %10s %8s %10s %10s %8s" "$mode $corner" "setup ps" endpoints failing "hold ps" \
+  endpoints failing]
+foreach class [lsort [dict keys $classes]] {
+  set row [dict get $classes $class]
+  set cells {}
+  foreach check {setup hold} {
+    if {[dict exists $row $check,count]} {
+      lappend cells [format %.1f [dict get $row $check,worst]] [dict get $row $check,count] \
+        [expr {[dict exists $row $check,failing] ? [dict get $row $check,failing] : 0}]
+    } else {
+      lappend cells - 0 0
+    }
+  }
+  puts $file [format "%-24s %10s %10s %8s %10s %10s %8s" $class {*}$cells]
+}
+puts $file ""
+foreach class [lsort [dict keys $classes]] {
+  foreach check {setup hold} {
+    if {[dict exists $classes $class $check,path]} {
+      puts $file [format "  %-5s %-24s %8.1f  %s" $check $class [dict get $classes $class $check,worst] \
+        [dict get $classes $class $check,path]]
+    }
+  }
+}
+close $file
+puts "Path classes $scenario: [dict size $classes], written to $reports/classes.txt"
+
 puts "[expr {$failures ? {FAIL} : {PASS}}]  flat timing $scenario: $failures misses"
 exit [expr {$failures ? 1 : 0}]
