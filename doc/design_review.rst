@@ -6,7 +6,8 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it.
+run or script that covers it. The closure findings R-1 to R-7 at the end came
+later, from the routed databases and their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,87 @@ the 9-cycle alignment, the bridge abort in each handshake phase at the
 minimum reset lengths, the SRAMs during shift, pin counts against edge
 lengths, the port budgets, the map lookup and read-modify-write timing, the
 insertion budget and the IR split.
+
+Closure findings
+----------------
+
+The first routed databases of both levels and their sign-off runs showed the
+faults below, each with the case that fails. Each row names the run or script
+that covers it and whether the fault is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - R-1
+     - The hold chains on the lane's 347 stream inputs were sized on
+       estimated parasitics and came out far too long. ``rx_tuser[85]``
+       carries 9 BUFx2 and has +77 ps of hold slack at FF where 12 ps were
+       wanted. The same chains leave -51.7 ps of setup slack at SS, fill the
+       north-west pin corner, where most of the 123 route markers lie, and
+       take the hold buffers to 10.25% of the cell area.
+     - serious
+     - Hold is repaired once, after the clock tree, on the placement
+       estimate, whose mean register arrival came within 7 ps of the
+       extraction at SS, where the global-route estimate was 95 ps early.
+       Hold uses HB delay cells, and a hold ECO on the routed lane uses the
+       extraction. The stream budget is derived again from the top's
+       measured path.
+     - lane sign-off run (slack, routing, drc, lvs),
+       ``make check-lane-routed`` (hold buffers)
+     - open
+   * - R-2
+     - In shift mode one scan clock drives both clock pins. At SS it arrives
+       at 91 ps on the ``hclk`` tree and at 426 ps on the core tree, so the
+       bridge's synchroniser inputs miss hold by 293 ps and
+       ``ahb_hreadyout`` misses its output hold by 197 ps.
+     - serious
+     - The ``hclk`` tree is balanced to the core tree's insertion.
+     - top sign-off run (slack, shift mode), ``make flat-timing`` (shift)
+     - open
+   * - R-3
+     - The top has -26.7 ps of setup slack at SS on 22 endpoints, from the
+       map's alarm registers to the enables of the map's group clock gates.
+     - serious
+     - No fix chosen yet.
+     - top sign-off run (slack, func mode)
+     - open
+   * - R-4
+     - 61 spine pins are over the 320 ps slew limit at SS, the worst at
+       361.5 ps, and ``scan_in[16]`` to ``scan_in[18]`` drive their chains
+       without port buffers.
+     - minor
+     - The scan stitch now adds a buffer at each of these ports, from the
+       top's next placement. No fix is chosen yet for the slew.
+     - top sign-off run (electrical)
+     - open
+   * - R-5
+     - The H-tree nets also run 42.6 um on M4 and 141.9 um on M5, where the
+       H-tree must stay on M6 and M7.
+     - minor
+     - No fix chosen yet.
+     - ``make check-top-routed`` (H-tree layers)
+     - open
+   * - R-6
+     - The top was placed and routed on the views of an earlier lane, and its
+       GDS was merged with a newer lane, so the top's timing and its layout
+       describe different lanes.
+     - serious
+     - The top is placed and routed again on the current lane's views, and
+       merged with the GDS of that same lane.
+     - ``make signoff`` from a clean checkout
+     - open
+   * - R-7
+     - Flat timing across both levels gives -29.0 ps of setup slack at SS
+       in func and -293 ps of hold slack in shift.
+     - serious
+     - The shift hold is the case of R-2 and takes its fix. No fix is chosen
+       yet for the func setup.
+     - ``make flat-timing``
+     - open

@@ -271,6 +271,26 @@ than the estimate, so the outlines were derived again from it (run records
 * lanes at x = 8.208 um and 141.696 um, y = 15.12 um and 138.24 um,
 * a channel of 11.88 um between the north and south lanes (limit 12 um).
 
+The lane origins step by 0.432 um across and 2.16 um up, where the placement
+sites meet the M5 and M4 tracks, so that a lane and its pins stay on the top's
+grid in either orientation. Every strip is therefore rounded up to those
+steps. The channel follows from the north lanes' origin, which is the first
+2.16 um step at or above 15.12 + 111.24 + 10 = 136.36 um. That is 138.24 um,
+which leaves a channel of 11.88 um. One step lower would leave 9.72 um, less
+than the 10 um planned for the channel's rows, and one step higher would pass
+the limit of 12 um. The floorplan stops if a lane ever leaves a channel wider
+than 12 um.
+
+==============================  ==========  ==========
+floorplan size                  planned     frozen
+==============================  ==========  ==========
+west and east strips            8 um        8.208 um
+spine                           25 um       25.056 um
+south strip                     14 um       15.12 um
+channel between lanes           10 um       11.88 um
+north strip                     6 um        7.56 um
+==============================  ==========  ==========
+
 The lane keeps 131 um2 of cell growth (3.5%) before it passes 56% starting
 utilisation.
 
@@ -303,9 +323,22 @@ into the band between the source channel mouths, and global routing
 overflowed there (run records ``arf_lane_grt_2`` and ``arf_lane_grt_3``).
 
 We define starting utilisation as the standard-cell area of the scan-inserted
-netlist over the core area less the SRAMs and their halos, and measure it with
-the project's own script. The lane outline follows from the estimated cell area
-of 3,300 um2 (first estimate) at 54%:
+netlist over the core area less the SRAMs and their halos. Tap and end cells
+are left out, and overlapping halos are counted once. The lane's floorplan
+stage measures it on the floorplan database and stops when it is more than one
+point from 54%, and the floorplan check holds the placed lane to 54 +- 2%.
+
+====================================  ==============================  =========================
+measurement                           figure                          run
+====================================  ==============================  =========================
+first outline at N = 6                3,716.3 um2 over 6,868.9 um2,   ``arf_lane_floorplan_1``
+                                      54.1%
+frozen netlist, wider outer column    53.9%                           ``arf_lane_grt_3``
+                                                                      (``make check-floorplan``)
+====================================  ==============================  =========================
+
+The lane outline first followed from the estimated cell area of 3,300 um2
+(first estimate) at 54%:
 
 * logic area 3,300 / 0.54 = 6,111 um2,
 * six SRAMs 6 x 16.72 x 42 = 4,213 um2,
@@ -355,22 +388,41 @@ spine on M7 to the root. The root sits on the centre line of the channel
 between the north and south lanes, at 14 + 110 + 5 = 129 um from the south
 edge. It is not at the die centre, which lies 4 um further south, because the
 south strip is wider than the north margin. A root at the die centre would
-give north and south branches of 64 um and 56 um.
+give north and south branches of 64 um and 56 um. On the frozen outline the
+same rule puts the root at 15.12 + 111.24 + 11.88 / 2 = 132.30 um, 3.78 um
+north of the die centre, with branches of about 61.5 um to the lane clock
+pins (run ``arf_top_route_3``).
 
 From the root a buffered H-tree on M6 and M7 splits north and south (60 um on
 M7 to the lanes' centre lines), then east and west on M6 to one leaf buffer
 per lane. Each leaf drives the lane's ``core_clk`` pin at the middle of its
 spine-side edge. The tree is symmetric about both centre lines and all four
 loads are equal, so the four tap arrivals stay within 15 ps. A script places
-the buffers and wires by coordinates taken from the placed lanes. Inside a
+the buffers by coordinates taken from the placed lanes. Inside a
 lane ordinary CTS runs from its pin. The spine's registers hang off the root
 through ordinary CTS, balanced to the lanes' mean register arrival. ``hclk``
 has a separate ordinary tree.
 
 The insertion delay from the pin to any flip-flop or SRAM clock pin is capped
 at 590 ps at SS. We budget 250 ps from the pin to a tap (about 205 um of
-wire) and 300 ps from a tap to any register or SRAM (first estimates), which
-leaves 40 ps.
+wire) and 300 ps from a tap to any register or SRAM, which leaves 40 ps. The
+spine's registers are balanced to the mean tap arrival plus the lanes' mean
+register arrival, which the routed lane gives.
+
+============================  ======  ==================================  ==================================
+share at SS                   budget  measured                            run
+============================  ======  ==================================  ==================================
+pin to tap                    250 ps  215.3 to 215.7 ps, placement        ``arf_top_route_3``, clock tree
+                                      parasitics                          stage
+tap to the latest register    300 ps  295.0 ps, routed lane alone         ``arf_lane_signoff_2``,
+                                                                          ``make check-lane-routed``
+margin                        40 ps
+pin to the latest register    590 ps  470.6 ps, routed, both levels       ``arf_top_signoff_1``,
+                                                                          ``make check-top-routed``
+============================  ======  ==================================  ==================================
+
+The pin-to-tap figure comes from the clock tree stage. The routed arrival at
+the taps alone is not in a run record yet.
 
 The SRAM clock pins are clocked about 30 ps ahead of the registers that drive
 their inputs. The SRAM's input hold is 50 ps, or 55 ps with the 10% derate,
@@ -388,6 +440,13 @@ balancing the spine to the lanes       20 ps
 total                                  100 ps
 =====================================  ======
 
+On the routed design the lane's spread with its SRAM pins, which covers the
+advance and the lane's own share (65 ps), is 63.7 ps at SS and 49.2 ps at FF.
+The taps lie 1.7 ps apart, and the whole core domain spreads over 66.8 ps at
+SS and 63.1 ps at FF (runs ``arf_lane_signoff_2`` and ``arf_top_signoff_1``,
+with the project's clock tree script). The SRAM figures rest on its typical
+view and are estimates.
+
 Power grid and IR drop
 ----------------------
 
@@ -402,29 +461,64 @@ add along the path from a feed point to a cell, we share the limit out:
 Each SRAM is counted at 2.5 mW, which is 15 mW a lane and 60 mW for the 24
 SRAMs. The logic power comes from the activity of the sustained workload run.
 
+=====================================  =====  ========  ========  ======================
+path                                   share  VDD       VSS       run
+=====================================  =====  ========  ========  ======================
+feed points to lane pins and spine     2%     1.12%     0.85%     ``arf_top_signoff_1b``
+lane pins to cells and SRAMs           1%     0.91%     0.49%     ``arf_lane_signoff_2``
+sum                                    3%     2.03%     1.34%
+=====================================  =====  ========  ========  ======================
+
+The top's run counts each lane at the 43.54 mW of the lane's own sign-off run.
+M8 repeats every 2.16 um, the lanes' vertical step, because the lane straps
+are thin. With M8 every 8 um the same analysis gave the top 2.30% at 60 mW a
+lane (run ``arf_top_power_1``).
+
 Sizes and budgets
 -----------------
 
-==========================  ===========================================  ===============
+The size was set at the first synthesis and moved a little with the RTL and
+the synthesis settings up to the freeze. We plan from the frozen RTL, which
+gives 29,053 cells a lane at six comparators and 16,033 for the top's own
+cells (the spine and the port buffers), against 26,000 and 14,000 in the
+original estimate. The lane is therefore 12% over its estimate and the top's
+own logic 15% over. The record of the first synthesis traces the excess to
+the flip-flops, the window and verdict delay line, and the mapping without an
+ABC pass. We do not pad or cut function to reach the estimate.
+
+=======================  ===================  ==================  ==================
+item                     original estimate    first synthesis     frozen RTL
+=======================  ===================  ==================  ==================
+lane cells               about 26,000, N = 8  29,246, N = 6       29,053, N = 6
+lane flip-flops          about 3,500, N = 8   3,559               3,566
+top's own cells          about 14,000         16,033              16,033
+top's own flip-flops     2,048 in the map     2,501               2,501
+                         alone
+whole design             about 118,000        about 133,000       about 132,000
+=======================  ===================  ==================  ==================
+
+The first synthesis column comes from that record. The cell counts of the
+frozen RTL are those that the sign-off runs ``arf_lane_signoff_2`` and
+``arf_top_signoff_1`` recorded for their synthesised netlists, and its
+flip-flop counts are the scan chain lengths of the routed lane and top. The
+whole design is 4 x 29,053 + 16,033 = 132,245 cells and 24 SRAMs.
+
+==========================  ===========================================  ========================
 item                        figure                                       basis
-==========================  ===========================================  ===============
-lane cells                  29,246 at N = 6, 3,559 flip-flops            first synthesis
-top's own cells             16,033, 2,501 flip-flops                     first synthesis
-whole design                about 133,000 cells and 24 SRAMs             first synthesis
-lane standard-cell area     3,716 um2 after scan                         first synthesis
-lane outline                108.432 um x 111.24 um                       floorplan run
-die                         258.336 um x 257.04 um                       floorplan run
+==========================  ===========================================  ========================
+lane standard-cell area     3,716 um2 after scan                         ``arf_lane_floorplan_1``
+lane outline                108.432 um x 111.24 um                       ``arf_lane_floorplan_1``
+die                         258.336 um x 257.04 um                       ``arf_top_floorplan_1``
 hold buffers                under 10% of cell area                       limit
 SLVT cells                  at most 28% of cells                         limit
 latency                     9 cycles                                     limit 11
 throughput                  one packet per two cycles a lane, 600 Mpps   line 595 Mpps
-==========================  ===========================================  ===============
+==========================  ===========================================  ========================
 
-The plan's estimate was 4 x 26,000 + 14,000 = 118,000 cells. The locked cell
-limits of 52,000 for a lane and 28,000 for the top's own cells are ceilings
-at twice these estimates, because synthesis settings alone move the count by
-about half. N is chosen at the first synthesis to come nearest 26,000 cells a
-lane.
+The locked cell limits of 52,000 for a lane and 28,000 for the top's own cells
+are ceilings at twice the original estimates, because synthesis settings alone
+move the count by about half. N was chosen at the first synthesis to come
+nearest 26,000 cells a lane.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -459,7 +553,15 @@ budget gives the part outside the lane.
      - 408 ps
      - spine register or capture, and the wire
 
-The 70 ps for the top's port buffer and wire is a first estimate.
+The 70 ps for the top's port buffer and wire is a first estimate, and the
+stream and verdict budgets rest on it. At the top's first clock tree, on
+scratch lane views with placement parasitics (run ``arf_top_cts_1``), the path
+from ``rx0_tvalid`` to the lane pin took 80 ps, and the derate on the two
+clock paths added about 40 ps that neither level counts. A lane budget of
+450 ps left -59.3 ps of setup slack inside the lane (run ``arf_lane_cts_2``),
+so the lane keeps 400 ps. The same path on the routed top with the routed lane's
+views has not been measured yet, and the stream budget is to be derived from
+it.
 
 Minimum input delays are -35 ps on the stream, map and spine inputs, and
 0 ps on the outputs. The top pays the derate on both clock paths and its own

@@ -1,32 +1,23 @@
 # Kettledrum-ARF
 
 Kettledrum-ARF is the amplification-reflection fingerprint filter of a 1.6 Tb/s scrubbing ASIC. It looks at the first
-64 payload bytes of every UDP packet on four 400GbE ports, keeps per-source hit counts and per-destination reflector
-byte ratios in SRAM tables that decay every epoch, matches each packet against programmable signatures, and returns a
-32-bit verdict per packet (forward, mark, drop or not inspected). It is built in ASAP7 at 1.2 GHz as a top level
-(`arf_top`) holding four copies of one hardened lane partition (`arf_lane`, six 256x64 SRAMs each) around a spine with
-an AHB-Lite slave, an epoch timer and a 512-entry mitigation map.
+64 payload bytes of every UDP packet on four 400GbE ports, matches them against programmable signatures, keeps
+decaying per-source hit counts and per-destination reflector byte ratios in SRAM tables, and returns one 32-bit verdict
+per packet. It is built in ASAP7 at 1.2 GHz as a top level (`arf_top`) holding four copies of one hardened lane
+partition (`arf_lane`, six 256x64 SRAMs each) around a spine with an AHB-Lite slave, an epoch timer and a 512-entry
+mitigation map.
 
-The design is **not signed off**. Both levels have been taken to GDS and through a full `signoff run`, and both
-verdicts are SIGNOFF FAIL. Every failure stands in `signoff/pending` with its figure. The lane's route ends with 123
-markers after thirteen passes of the router, and the top's with 4. Timing misses by -51.7 ps in the lane (stream
-inputs that carry hold chains) and by -29.0 ps in flat timing across both levels. A hold-buffer ECO tried on a copy of
-the routed lane (`runs/arf_lane_eco_1.rst`) took the hold share from 10.25% to 8.97%, but it has not yet reached GDS.
-The table below says what has been measured and by which run.
+<img src="runs/arf_top_route.png" alt="Routed top level" width="360">
 
-![Routed lane](runs/arf_lane_route.png)
-
-*The routed lane (108.4 x 111.2 um, run `arf_lane_route_3`): SRAM rows north and south, the band between them, the
-outer column on the left and the spine-side column on the right. The router's last markers are the white cluster in
-the outer column's north-west corner. `runs/arf_top_route.png` shows the routed top's cells by unit, drawn by
-`flow/scripts/layout_image.py`.*
+*The routed top (258.336 x 257.04 um, run `arf_top_route_3`), drawn by `flow/scripts/layout_image.py`. The four
+lanes are the grey blocks, and the top's own cells are coloured by unit in the spine, the channel and the edge strips.*
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing
-figure that involves it rests on that view with a 10% derate. The lane figures come from `signoff run` on the routed
-lane of `arf_lane_route_3` and the top figures from `signoff run` on the routed top of `arf_top_route_3`, unless
-another run is named.
+Several targets are still missed, so the design is not signed off (see Status below). Figures come from the runs
+named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing figure that involves it rests on
+that view with a 10% derate. The lane figures come from `signoff run` on the routed lane of `arf_lane_route_3` and the
+top figures from `signoff run` on the routed top of `arf_top_route_3`, unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,11 +45,42 @@ another run is named.
 | coverage | 90% lines and branches | lane 98.7% and 97.9% | `signoff run`, lane |
 | scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the routed netlists | `make scan-lane scan-top` |
 
+## Status
+
+The design is **not signed off**. Both levels have been taken to GDS and through a full `signoff run`, and both
+verdicts are SIGNOFF FAIL. These items stand open in `signoff/pending`:
+
+- The lane's route ends with 123 markers after thirteen router passes, most of them in the outer column's north-west
+  corner beside the stream pins and their hold chains. The same unfinished route leaves 35 DRC markers and 15 LVS
+  shorts.
+- The lane misses setup by 51.7 ps at SS on 57 stream-input endpoints, and hold by 0.26 ps at FF on one register
+  path.
+- One lane port register is 1.5 ps over its port-skew bar, and eight clock pins of one window leaf see 78.7 ps of
+  clock slew at TT against 60 ps.
+- Hold buffers take 10.25% of the routed lane's cell area, against under 10%.
+- The top's route leaves four M5 markers and two M5 spacing errors where two AHB pins meet the ends of VSS straps at
+  the south edge.
+- The top misses setup by 26.7 ps at SS on 22 endpoints, from the map's alarm registers to its group clock gate
+  enables.
+- In shift mode the top misses hold by up to 293 ps on the bridge synchronisers and 197 ps on the output hold of
+  `ahb_hreadyout`.
+- 61 spine pins exceed the 320 ps slew limit at SS (worst 361.5 ps), and `scan_in[16]` to `scan_in[18]` have no port
+  buffers.
+- The H-tree also runs on M4 (42.6 um) and M5 (141.9 um) besides M6 and M7.
+- Flat timing across both levels misses setup by 29.0 ps at SS in func, and hold by 0.3 ps at FF in func and by
+  293 ps at SS and 204 ps at FF in shift.
+- The top's level check fails while the lane's own run fails.
+
+The closure findings R-1 to R-7 of the design review describe most of these with their fixes. A hold-buffer ECO
+tried on a copy of the routed lane (`runs/arf_lane_eco_1.rst`) took the hold share from 10.25% to 8.97%, but it has
+not yet reached GDS. The hand-off views that `make handoff` writes come from these routed databases and are not
+signed off either.
+
 ## RTL freeze
 
 The RTL is frozen at commit 4fc12fc, the last change under `rtl/`. From here an RTL change needs a reason from a
-report, a review or a failing test. The freeze fixes these outlines, which `signoff/arf_lane.toml` and
-`signoff/arf_top.toml` hold as goals on the die area:
+report, a review or a failing test. The freeze fixes these outlines, which the locked limits hold as goals on the die
+area:
 
 | level | outline | growth slack |
 |---|---|---|
@@ -73,10 +95,8 @@ signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Open
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the lock check, the reference model's tests and the
-freshness of the generated cases, the bench and mutants through `signoff run --only`, the four-state simulation, the
-lane flow through placement with its floorplan and scan checks and its early sign-off, and the top's synthesis with
-its early sign-off.
+The test command is `bash .ci/run`, which runs `make ci`. The verification plan lists what each of its steps
+checks.
 
 | target | what it does |
 |---|---|
@@ -91,11 +111,11 @@ its early sign-off.
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts |
 | `make checks` | floorplan, clock-tree and routed-layout targets of both levels |
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
 
-`build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and `TOP_ROUTE_ITERATIONS`
-stop each level's detailed router after that many passes (12 and 20 by default, as in the runs above), and `SIGNOFF_FLAGS=--record`
-lets the sign-off runs write their figures to `runs/signoff.csv`. What `signoff` and the project's own scripts
-still fail on is listed in `signoff/pending`, the scripts' rows under keys without a colon.
+`build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and
+`TOP_ROUTE_ITERATIONS` stop each level's detailed router after that many passes (12 and 20 by default, as in the runs
+above), and `SIGNOFF_FLAGS=--record` lets the sign-off runs write their figures to `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -107,5 +127,5 @@ still fail on is listed in `signoff/pending`, the scripts' rows under keys witho
 | `tests/` | generated cases, four-state simulation and the project's own checks |
 | `flow/` | constraints by mode, flow settings and stage scripts of both levels |
 | `designs/`, `signoff/` | sign-off configuration, with the locked limits |
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, integration notes, design review, verification plan |
 | `runs/` | the run table and a record of each run that decided something |
