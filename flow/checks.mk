@@ -44,7 +44,7 @@ check-top-floorplan-selftest:
 
 # ROUTED DESIGN
 # Parasitics default to the flow's own extraction. Point these at the sign-off SPEF of each corner when it exists.
-LANE_ROUTED ?= $(CHECKS_LANE)/6_final
+LANE_ROUTED ?= build/arf_lane/results/asap7/arf_lane/eco/6_final
 TOP_ROUTED  ?= $(CHECKS_TOP)/6_final
 LANE_SPEF   ?= $(LANE_ROUTED).spef
 TOP_SPEF    ?= $(TOP_ROUTED).spef

@@ -3,7 +3,7 @@
 # sign-off runs. The targets name no flow stage as a prerequisite and never start the flows: they check their
 # inputs and stop where one is missing.
 HANDOFF              ?= build/handoff
-HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
+HANDOFF_LANE_RESULTS ?= $(LANE_FINAL)
 HANDOFF_LANE_VIEWS   ?= $(LANE_VIEWS)
 HANDOFF_LANE_SIGNOFF ?= build/signoff/arf_lane
 HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)

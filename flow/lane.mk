@@ -2,6 +2,7 @@ LANE_WORK    = $(CURDIR)/build/arf_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/arf_lane/base
 LANE_REPORTS = $(LANE_WORK)/reports/asap7/arf_lane/base
 LANE_VIEWS   = $(LANE_WORK)/views
+LANE_FINAL   = $(LANE_WORK)/results/asap7/arf_lane/eco
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
 # Synthesis also leaves SLVT out, and the repairs after it swap to SLVT only where a path needs it.
@@ -18,7 +19,7 @@ LANE_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_
 LANE_OPENROAD = openroad -exit -no_init -no_splash -threads $(LANE_CORES)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-reports lane-route-picture lane-early lane-cts lane-grt \
-	lane-route lane-final lane-views lane-eco lane-signoff lane lane-clean lane-force
+	lane-route lane-eco lane-final lane-views lane-signoff lane lane-clean lane-force
 
 # STAGES
 # Only synthesis goes through the flow's own dependencies on the RTL. Each later stage runs from the
@@ -54,6 +55,22 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(LANE_FLOW) do-finish
 	$(LANE_FLOW) do-gds
 
+# HOLD ECO
+# A flow variant of its own starts from the finished lane and its extraction. Hold buffers that keep
+# HOLD_SLACK_MARGIN at both corners without their delay come out, paths short of LANE_ECO_HOLD_MARGIN get delay
+# cells, and the changed nets are routed again. Views, checks and sign-off read this variant.
+LANE_ECO_ROUTE_ITERATIONS ?= 20
+LANE_ECO_HOLD_MARGIN ?= 6
+LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco
+
+$(LANE_FINAL)/6_final.gds: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_hold_eco.tcl
+	mkdir -p $(LANE_FINAL)
+	$(LANE_ECO_FLOW) LANE_ECO_SOURCE=$(LANE_RESULTS) LANE_ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) \
+		LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco
+	cp $(LANE_FINAL)/6_1_fill.sdc $(LANE_FINAL)/6_final.sdc
+	$(LANE_ECO_FLOW) do-6_report do-gds
+
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
@@ -61,6 +78,7 @@ lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
 lane-final: $(LANE_RESULTS)/6_final.gds
+lane-eco: $(LANE_FINAL)/6_final.gds
 
 lane-reports: lane-place
 	$(call LANE_RUN,cell_report.tcl)
@@ -79,32 +97,15 @@ lane-early: lane-place
 # VIEWS FOR THE TOP
 # Each Liberty view is written in a session of its own, since a session with several corners gives every
 # view the slow clock-to-output.
-$(LANE_VIEWS)/arf_lane.lef: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_views.tcl flow/constraints/arf_lane.sdc
+$(LANE_VIEWS)/arf_lane.lef: $(LANE_FINAL)/6_final.gds flow/scripts/lane_views.tcl flow/constraints/arf_lane.sdc
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow fast typical; do \
-		LANE_RESULTS=$(LANE_RESULTS) LANE_VIEWS=$(LANE_VIEWS) LANE_SDC=flow/constraints/arf_lane.sdc \
+		LANE_RESULTS=$(LANE_FINAL) LANE_VIEWS=$(LANE_VIEWS) LANE_SDC=flow/constraints/arf_lane.sdc \
 		VIEW_CORNER=$$corner $(LANE_OPENROAD) flow/scripts/lane_views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 \
 		|| exit 1; \
 	done
 
 lane-views: $(LANE_VIEWS)/arf_lane.lef
-
-# HOLD BUFFER ECO
-# Hold buffers that the routed lane does not need come out of a copy of it, in a build folder of its own.
-LANE_ECO_WORK    = $(CURDIR)/build/arf_lane_eco
-LANE_ECO_RESULTS = $(LANE_ECO_WORK)/results/asap7/arf_lane/base
-LANE_ECO_ROUTE_ITERATIONS ?= 8
-LANE_ECO_FLOW = $(MAKE) --no-print-directory -C /opt/orfs/flow DESIGN_CONFIG=$(CURDIR)/flow/arf_lane/config.mk \
-	PROJECT_DIR=$(CURDIR) WORK_HOME=$(LANE_ECO_WORK) NUM_CORES=$(LANE_CORES) DONT_USE_CELLS='$(LANE_DONT_USE)'
-
-$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_eco_hold.tcl
-	mkdir -p $(LANE_ECO_RESULTS)
-	$(LANE_ECO_FLOW) LANE_ECO_SOURCE=$(LANE_RESULTS) LANE_ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) \
-		run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_eco_hold.tcl RUN_LOG_NAME_STEM=lane_eco_hold
-	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
-	$(LANE_ECO_FLOW) do-6_report do-gds
-
-lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
 
 lane-signoff: lane-views
 	signoff run signoff/arf_lane.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/arf_lane

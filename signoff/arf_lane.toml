@@ -3,8 +3,8 @@ design = "designs/arf_lane.json"
 
 [files]
 synth = "build/arf_lane/results/asap7/arf_lane/base/1_2_yosys.v"
-odb = "build/arf_lane/results/asap7/arf_lane/base/6_final.odb"
-gds = "build/arf_lane/results/asap7/arf_lane/base/6_final.gds"
+odb = "build/arf_lane/results/asap7/arf_lane/eco/6_final.odb"
+gds = "build/arf_lane/results/asap7/arf_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,7 @@ design = "designs/arf_top.json"
 
 [vars]
 top = "build/arf_top/results/asap7/arf_top/base"
-lane = "build/arf_lane/results/asap7/arf_lane/base"
+lane = "build/arf_lane/results/asap7/arf_lane/eco"
 views = "build/arf_lane/views"
 
 [files]

@@ -19,9 +19,10 @@ proc route_globally {} {
 route_globally
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-# Nets that the router detours around the pin channels break the slew limit.
+# Nets that the router detours around the pin channels break the slew limit. Hold stays as the tree's
+# repair left it, since this estimate reads the clock far earlier than the extracted layout does.
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 route_globally

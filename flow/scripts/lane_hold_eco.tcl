@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# ROUTED LANE
-# The flow's extraction serves both corners, as it does for sign-off.
+# FINISHED LANE
+# The flow's own extraction serves both corners.
 set source $::env(LANE_ECO_SOURCE)
 read_db $source/6_final.odb
 foreach corner $::env(CORNERS) {
@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc is_hold_buffer {inst} {
   return [expr {[string match hold* [lindex [split [$inst getName] /] end]]
-    && [string match BUF* [[$inst getMaster] getName]]}]
+    && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
 proc report_lane {stage} {
@@ -124,7 +124,9 @@ proc is_fixed_net {net} {
   return 0
 }
 
-# Guides of a net, to hand on to the net that it merges into.
+report_lane before
+
+# Guides of a net, to hand on to the nets that replace it.
 proc net_guides {net} {
   return [lmap guide [$net getGuides] {
     set box [$guide getBox]
@@ -133,14 +135,27 @@ proc net_guides {net} {
   }]
 }
 
-report_lane before
+proc set_guides {net guides} {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide [lsort -unique $guides] {
+    lassign $guide layer via_layer x0 y0 x1 y1 at_term
+    set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+    $created setIsConnectedToTerm $at_term
+  }
+}
+
+# Global routing can't start again from this database (GRT-0703), so each changed net gets guides by hand
+# and the detailed router routes it inside them. Fill comes out so that delay cells can be placed.
+remove_fillers
+set touched {}
 
 # HOLD BUFFER REMOVAL
 # A buffer goes when every hold path through it keeps the margin at both corners without its delay. The delay
 # counts from its input to the latest load of its output, so the wire that goes with it is counted too.
 # Merged nets carry no parasitics until they are routed again, which reads hold early and setup late.
 set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-set touched {}
 set removed 0
 for {set round 1} {$round <= 20} {incr round} {
   sta::find_requireds
@@ -228,8 +243,7 @@ for {set round 1} {$round <= 20} {incr round} {
   incr removed [expr {[llength $picked] - $left}]
   puts "round $round: [expr {[llength $picked] - $left}] of [llength $picked] buffers removed"
 
-  # Global routing can't start again from this database (GRT-0703), so the surviving net takes both nets'
-  # guides, which meet at the buffer, and the detailed router routes it inside them.
+  # The surviving net takes both nets' guides, which meet at the buffer.
   foreach merge $merges {
     lassign $merge input_name output_name guides
     set net [$block findNet $input_name]
@@ -237,25 +251,83 @@ for {set round 1} {$round <= 20} {incr round} {
       set net [$block findNet $output_name]
     }
     lappend touched [$net getName]
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach guide [lsort -unique $guides] {
-      lassign $guide layer via_layer x0 y0 x1 y1 at_term
-      set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-      $created setIsConnectedToTerm $at_term
-    }
+    set_guides $net $guides
   }
 }
 puts "hold buffers removed: $removed"
 report_lane after
 
+# HOLD REPAIR
+# Paths still short of hold at either corner get delay cells. Only the new cells are legalised, so the
+# routed cells stay where they are.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -verbose
+set_dont_use $delay_cells
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# A net made by the repair takes the guides of the net that it was cut from, and every net at a new cell gets
+# a box around the cell on the lower layers, so that the guides reach its pins.
+set reach [expr {2 * $dbu}]
+set tech [$block getTech]
+set lower_layers [lmap {name above} {M1 M2 M2 M3 M3 M4 M4 M4} { list [$tech findLayer $name] [$tech findLayer $above] }]
+set original_guides [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getGuides]]} {
+      dict set original_guides [$inst getName] [net_guides $net]
+    }
+  }
+}
+foreach inst $added {
+  set box [$inst getBBox]
+  set cell_guides [lmap pair $lower_layers {
+    lassign $pair layer above
+    list $layer $above [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}] 1
+  }]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set guides [concat [net_guides $net] $cell_guides]
+    if {![llength [$net getGuides]] && [dict exists $original_guides [$inst getName]]} {
+      lappend guides {*}[dict get $original_guides [$inst getName]]
+    }
+    set_guides $net $guides
+    lappend touched [$net getName]
+  }
+}
+puts "delay cells added: [llength $added]"
+report_lane repaired
+
 # REROUTE
+# A net that was merged into another is gone. The rest lose their wires and are routed again.
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
