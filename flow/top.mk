@@ -1,11 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
-TOP_BUILD = build/arf_top
+TOP_BUILD ?= build/arf_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/arf_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/arf_top/base
 TOP_CORES ?= 7
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_FLOW = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/arf_top/config.mk \
-	WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+	WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" LANE_CLOCK=$(TOP_BUILD)/lane_clock.txt
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_CORES)
 
 TOP_RUN = $(TOP_FLOW) run RUN_SCRIPT=flow/arf_top/$(1) RUN_LOG_NAME_STEM=$(basename $(1))
@@ -33,12 +33,16 @@ top-reports: top-place
 	$(call TOP_PICTURE,place)
 
 # LANE CLOCK
-# The spine is balanced to the lanes' mean register arrival, which only the routed lane gives.
+# The spine is balanced to the lanes' mean register arrival, which only the routed lane gives. LANE_CLOCK_DB and
+# LANE_CLOCK_SPEF can name a frozen copy of the routed lane while the lane itself is being rebuilt.
+LANE_CLOCK_DB ?= $(LANE_FINAL)/6_final.odb
+LANE_CLOCK_SPEF ?= $(LANE_FINAL)/6_final.spef
+
 $(TOP_BUILD)/lane_clock.txt: $(LANE_VIEWS)/arf_lane.lef
 	mkdir -p $(TOP_BUILD)
 	rm -f $@
 	for corner in slow fast; do \
-		LANE_CORNER=$$corner LANE_DB=$(LANE_RESULTS)/6_final.odb LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+		LANE_CORNER=$$corner LANE_DB=$(LANE_CLOCK_DB) LANE_SPEF=$(LANE_CLOCK_SPEF) \
 		LANE_SDC=flow/constraints/arf_lane.sdc LANE_CLOCK=$@ $(TOP_OPENROAD) flow/arf_top/lane_clock.tcl \
 		> $(TOP_BUILD)/lane_clock_$$corner.log 2>&1 || exit 1; \
 	done

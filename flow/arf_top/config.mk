@@ -8,7 +8,7 @@ LANE_VIEWS ?= build/arf_lane/views
 export LANE_LEF ?= $(LANE_VIEWS)/arf_lane.lef
 export LANE_SLOW_LIB ?= $(LANE_VIEWS)/arf_lane_slow.lib
 export LANE_FAST_LIB ?= $(LANE_VIEWS)/arf_lane_fast.lib
-export LANE_GDS ?= build/arf_lane/results/asap7/arf_lane/base/6_final.gds
+export LANE_GDS ?= build/arf_lane/results/asap7/arf_lane/eco/6_final.gds
 export LANE_CLOCK ?= build/arf_top/lane_clock.txt
 
 # The SRAM view lets synthesis treat the macro inside the lane wrappers as a black box.
@@ -76,6 +76,15 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# REPAIR
+# Every slew over the 320 ps limit on the routed top was a map valid bit that reaches the map_active pins of all
+# four lanes through 180 to 240 um of wire, where global routing had estimated three. With repairs aimed 20% under
+# the limit, the routed trial still read up to 359 ps on those nets, so they aim 40% under it. The setup margin
+# covers what the routed top lost against global route (27 ps on the clock gate enables, 16 ps on the bridge's read
+# data).
+export SLEW_MARGIN = 40
+export SETUP_SLACK_MARGIN = 30
+
 # ROUTING
 # The clock range binds only clock nets that drive no register clock pin, so the H-tree's trunk and branches
 # and the upper levels of the spine's trees run on M6 and M7. Nets into register clock pins take M2 to M7.
@@ -83,6 +92,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/htree_guides.tcl
 
 # FINISHING
 export ADDITIONAL_GDS = $(LANE_GDS)

@@ -185,6 +185,11 @@ foreach line [split [string trim [read $file]] \n] {
   dict set lane_latency [lindex $line 0] [lindex $line 1]
 }
 close $file
+# The H-tree and the spine tree's upper levels run on M6 and M7. With the platform's 51 ohm/um clock wire the taps
+# read 215 ps at SS against 171 ps routed, and the spine came out 40 ps late, so the balance measures clock wires
+# on M7. The platform's values come back before repair.
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
 set spine_root [$block findInst htree_spine]
 set added 0
 while {1} {
@@ -210,6 +215,223 @@ lassign [arrivals fast] mean_fast taps_fast
 set target_fast [expr {[tcl::mathop::+ {*}$taps_fast] / 4.0 + [dict get $lane_latency fast]}]
 puts [format "Fast corner: spine mean %.1f ps, lanes' mean register arrival %.1f ps" $mean_fast $target_fast]
 
+# MAP LAUNCH
+# The map's gate enables and entries are decoded from the lanes' alarm registers, the epoch boundary and the
+# map registers, all on the free branch, which is clocked about 200 ps after the gates. The enables missed setup
+# by 27 ps at SS. A register that launches a path into the map with less than 100 ps to spare takes its clock from
+# the nearest gate's clock net through one buffer instead, where its inputs can give up that advance and 50 ps at
+# SS and the paths that it starts can give it up for hold at FF.
+set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
+set map_ends [get_pins -of_objects $gate_cells -filter "name == ENA"]
+foreach pin [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]] {
+  if {[dict get $gates [get_full_name $pin]] ne ""} {
+    lappend map_ends {*}[get_pins -of_objects [$pin instance] -filter "name == D"]
+  }
+}
+set candidates [dict create]
+foreach cell [get_fanin -to $map_ends -startpoints_only -flat -only_cells] {
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {![llength $clock_pin] || [dict get $gates [get_full_name $clock_pin]] ne ""} {
+    continue
+  }
+  set worst [lindex [sta::find_timing_paths -from $cell -to $map_ends -path_delay max -group_path_count 1] 0]
+  if {$worst eq "" || 1e12 * [$worst slack] > 100.0} {
+    continue
+  }
+  dict lappend candidates [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+
+proc pin_arrival {pin corner} {
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]}]
+}
+
+proc input_slack {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == input && name != CLK"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Scan paths are left out, since the hold repair after this step mends them with one buffer each.
+proc output_hold {cell} {
+  set worst 1e6
+  foreach end [sta::find_timing_paths -from $cell -path_delay min -group_path_count 20 -endpoint_path_count 1] {
+    if {![string match */SI [get_full_name [[$end vertex] pin]]]} {
+      set worst [expr {min($worst, 1e12 * [$end slack])}]
+    }
+  }
+  return $worst
+}
+
+set delay_master [[ord::get_db] findMaster $::env(HTREE_DELAY_BUFFER)]
+set cluster 0
+set moved 0
+set launch_buffers {}
+dict for {leaf clock_pins} $candidates {
+  set x 0.0
+  set y 0.0
+  foreach clock_pin $clock_pins {
+    lassign [[sta::sta_to_db_inst [$clock_pin instance]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $clock_pins])}]
+    set y [expr {$y + $pin_y / double([llength $clock_pins])}]
+  }
+  set nearest ""
+  foreach gate $gate_cells {
+    lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $gate]
+    }
+  }
+  lassign $nearest distance gate
+  set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
+  set gate_arrival [pin_arrival $gate_clock slow]
+  set movers {}
+  set mover_pins {}
+  foreach clock_pin $clock_pins {
+    set advance [expr {[pin_arrival $clock_pin slow] - $gate_arrival}]
+    set fast_advance [expr {[pin_arrival $clock_pin fast] - [pin_arrival $gate_clock fast]}]
+    set setup [input_slack [$clock_pin instance]]
+    set hold [output_hold [$clock_pin instance]]
+    if {$setup > $advance + 50.0 && $hold > $fast_advance + 10.0} {
+      lappend movers [sta::sta_to_db_pin $clock_pin]
+      lappend mover_pins $clock_pin
+    } else {
+      puts [format "%s stays: %.1f ps setup on its inputs and %.1f ps hold on its outputs, against %.1f ps" \
+        [get_full_name [$clock_pin instance]] $setup $hold $advance]
+    }
+  }
+  if {![llength $movers]} {
+    continue
+  }
+  set name htree_map_launch_$cluster
+  incr cluster
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block core_clk_[string map {htree_ {}} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[sta::sta_to_db_pin $gate_clock] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $movers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr moved [llength $movers]
+  lappend launch_buffers $buffer $mover_pins
+  puts [format "%d registers from %s move behind %s, %.1f um from %s, %.1f ps clock: %s" [llength $movers] $leaf \
+    $name [expr {$distance / $dbu}] [get_full_name $gate] $gate_arrival \
+    [join [lmap iterm $movers {[$iterm getInst] getName}]]]
+}
+if {!$moved} {
+  error "no register that launches into the map could take an earlier clock"
+}
+estimate_parasitics -placement
+
+# The moved registers count in the core domain's skew of at most 100 ps, and taken straight from the gates they
+# came out 125 ps ahead of the latest register once routed. Delay buffers go in ahead of each cluster's buffer
+# until its earliest register is no more than 80 ps ahead of the spine's latest.
+set latest 0.0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set latest [expr {max($latest, 1e12 * [dict get $corners slow])}]
+}
+foreach {buffer pins} $launch_buffers {
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins {pin_arrival $pin slow}]]
+  set count [expr {int(ceil(($latest - 80.0 - $earliest) / 17.5))}]
+  if {$count > 0} {
+    delay_pin [$buffer findITerm A] [$buffer getName]_delay $count
+  }
+  puts [format "%s: earliest register at %.1f ps against the latest at %.1f ps, %d delay buffers" [$buffer getName] \
+    $earliest $latest [expr {max(0, $count)}]]
+}
+estimate_parasitics -placement
+
+# FABRIC CLOCK BALANCE
+# In shift one scan clock drives both clock ports, so the hclk registers must see it when the core registers do,
+# or every crossing of the register bridge misses hold by the difference. Delay buffers go in ahead of the hclk
+# tree's root: one first, to measure what each adds at SS, then as many as the difference needs.
+proc mean_arrival {clock corner} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend values [dict get $corners $corner]
+  }
+  return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc delay_loads {net name count} {
+  global block
+  set master [[ord::get_db] findMaster $::env(HTREE_DELAY_BUFFER)]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set location [[[lindex $loads 0] getInst] getLocation]
+  set source $net
+  for {set i 0} {$i < $count} {incr i} {
+    set delay [odb::dbInst_create $block $master ${name}_$i]
+    $delay setLocation {*}$location
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block [string map {htree_ {}} ${name}_$i]]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $delayed
+    set source $delayed
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+}
+
+# The platform estimates every clock wire at 51 ohm/um, four times M7's, which put the core tree's 125 um trunk
+# about 50 ps later than global routing does and left the hclk tree 76 ps late at SS. Both trees are measured
+# with clock wires on M7 here, and the platform's values come back afterwards.
+set_wire_rc -clock -layer M7
+estimate_parasitics -placement
+
+# The chain goes on the port's net, so that the tree's own root buffer still drives the tree. The first buffer
+# also takes over the wire to that root, so the step is measured on the second.
+set hclk_root [[$block findBTerm hclk] getNet]
+set core_mean [mean_arrival core_clk slow]
+set hclk_mean [mean_arrival hclk slow]
+puts [format "Fabric clock at %.1f ps, core clock at %.1f ps" $hclk_mean $core_mean]
+delay_loads $hclk_root htree_hclk_delay0 1
+estimate_parasitics -placement
+set before [mean_arrival hclk slow]
+delay_loads $hclk_root htree_hclk_delay1 1
+estimate_parasitics -placement
+set hclk_mean [mean_arrival hclk slow]
+set step [expr {$hclk_mean - $before}]
+set added 2
+set count [expr {int(round(($core_mean - $hclk_mean) / $step))}]
+if {$count > 0} {
+  delay_loads $hclk_root htree_hclk_delay2 $count
+  incr added $count
+  estimate_parasitics -placement
+  set hclk_mean [mean_arrival hclk slow]
+}
+for {set round 3} {$round < 6 && abs($core_mean - $hclk_mean) > $step / 2} {incr round} {
+  if {$hclk_mean > $core_mean} {
+    break
+  }
+  delay_loads $hclk_root htree_hclk_delay$round 1
+  incr added
+  estimate_parasitics -placement
+  set hclk_mean [mean_arrival hclk slow]
+}
+puts [format "Fabric clock balance: %d delay buffers of %.1f ps, fabric clock at %.1f ps against %.1f ps" \
+  $added $step $hclk_mean $core_mean]
+puts [format "Fast corner: fabric clock at %.1f ps, core clock at %.1f ps" [mean_arrival hclk fast] \
+  [mean_arrival core_clk fast]]
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
 # PORT BUDGETS
 # The budgets count from the mean register arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1
@@ -223,6 +445,13 @@ report_checks -scenes fast -path_delay min -to $lane_inputs -group_path_count 5 
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/cts_lane_hold.rpt
 
 # REPAIR
+# A scan port's net ends on its dont_touch port buffer, and hold repair stops on such a net (RSZ-3009), so the
+# port nets are left alone too. Their hold delay goes after the buffer.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^scan_(in|out)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper

@@ -50,7 +50,9 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 # core_rst_n is asynchronous and enters through the spine's reset synchroniser. Bound its wire to one core
 # period and skip hold, which the synchroniser makes meaningless.
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+if {![info exists ::env(SCAN_FREE)]} {
+  set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # CLOCK CROSSINGS
 # The bridge holds address, data and direction stable while its request is high, and the request needs at least
@@ -58,8 +60,14 @@ set_false_path -hold -from [get_ports core_rst_n]
 # always lands first, and skip hold between the unrelated clocks.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# In shift one scan clock drives both trees, and every crossing must hold with both edges together. The flow has
+# no shift scene, so it keeps these hold checks. OpenSTA finds no common period between the two clocks and aligns
+# their edges at zero, as shift does, and the flow's hold repair then covers the crossings for shift.
+if {![info exists ::env(SCAN_FREE)]} {
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+}
 
 # ahb_hresetn reaches the core side only through its synchroniser. The crossing bound above would count the
 # bus's 1000 ps outside the block against one core period and can never be met, so this port gets its own bound
@@ -70,9 +78,24 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_
 # SCAN PORTS
 # Scan data moves only in shift mode. The scan ports take zero delay on the clock of their chain, so that they
 # are clocked, and every path through them is false in this mode.
-set_input_delay 0 -clock core_clk [get_ports scan_in* -filter "name != scan_in\[18\]"]
-set_output_delay 0 -clock core_clk [get_ports scan_out* -filter "name != scan_out\[18\]"]
-set_input_delay 0 -clock hclk [get_ports {scan_in[18]}]
-set_output_delay 0 -clock hclk [get_ports {scan_out[18]}]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+if {![info exists ::env(SCAN_FREE)]} {
+  set_input_delay 0 -clock core_clk [get_ports scan_in* -filter "name != scan_in\[18\]"]
+  set_input_delay 0 -clock hclk [get_ports {scan_in[18]}]
+  set_false_path -from [get_ports scan_in*]
+  set_output_delay 0 -clock core_clk [get_ports scan_out* -filter "name != scan_out\[18\]"]
+  set_output_delay 0 -clock hclk [get_ports {scan_out[18]}]
+  set_false_path -to [get_ports scan_out*]
+}
+
+# SHIFT PORTS IN THE FLOW
+# In shift the tester drives the scan inputs and the core reset and reads the scan outputs with no delay after the
+# mean clock arrival (arf_top_shift.sdc). The flow has no shift scene, so it times these ports the same way on their
+# own clock, and its hold repair covers the first and last flop of each chain and the reset synchroniser. The scan
+# port nets are dont_touch in the tree hook, so the delay goes in after the port buffers.
+if {[info exists ::env(SCAN_FREE)]} {
+  set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_in* -filter "name != scan_in\[18\]"]
+  set_input_delay 0 {*}[at_mean_arrival hclk] [get_ports {scan_in[18]}]
+  set_output_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_out* -filter "name != scan_out\[18\]"]
+  set_output_delay 0 {*}[at_mean_arrival hclk] [get_ports {scan_out[18]}]
+  set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports core_rst_n]
+}
