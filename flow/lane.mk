@@ -63,7 +63,7 @@ LANE_ECO_ROUTE_ITERATIONS ?= 20
 LANE_ECO_HOLD_MARGIN ?= 6
 LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco
 
-$(LANE_FINAL)/6_final.gds: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_hold_eco.tcl
+$(LANE_FINAL)/6_final.gds: $(LANE_RESULTS)/6_final.gds flow/scripts/lane_hold_eco.tcl flow/constraints/arf_lane.sdc
 	mkdir -p $(LANE_FINAL)
 	$(LANE_ECO_FLOW) LANE_ECO_SOURCE=$(LANE_RESULTS) LANE_ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) \
 		LANE_ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \

@@ -21,8 +21,19 @@ route_globally
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Nets that the router detours around the pin channels break the slew limit. Hold stays as the tree's
 # repair left it, since this estimate reads the clock far earlier than the extracted layout does.
+# The hold cells are held as they are. Setup repair here swapped one for a BUFx4 in SLVT, and its stream
+# input then missed hold by 36 ps at FF on the extracted layout.
+set hold_cells [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match hold* [lindex [split [$inst getName] /] end]] ? $inst : [continue]}
+}]
+foreach inst $hold_cells {
+  $inst setDoNotTouch 1
+}
 repair_design_helper
 repair_timing_helper -setup
+foreach inst $hold_cells {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 route_globally

@@ -68,8 +68,15 @@ proc pin_times {pin side} {
   return $times
 }
 
+# Names are looked up exactly, since the hierarchical names hold escaped brackets. A pin that timing can't
+# find stops the stage, or its buffer would be judged on no paths at all.
 proc sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "timing has no pin $name"
+  }
+  return $pin
 }
 
 proc driver_of {net} {
@@ -238,8 +245,17 @@ for {set round 1} {$round <= 20} {incr round} {
     lappend merges [list [$input_net getName] [$output_net getName] \
       [concat [net_guides $input_net] [net_guides $output_net]]]
   }
-  remove_buffers {*}$picked
-  set left [llength [get_cells -quiet $picked]]
+  # remove_buffers takes patterns, and one that matches nothing strips every buffer, the tree's too. The
+  # buffers go by exact instance instead, and the list is never empty here.
+  set cells [lmap name $picked {
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL"} {
+      error "timing has no instance $name"
+    }
+    set cell
+  }]
+  rsz::remove_buffers_cmd $cells
+  set left [llength [lmap name $picked { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]]
   incr removed [expr {[llength $picked] - $left}]
   puts "round $round: [expr {[llength $picked] - $left}] of [llength $picked] buffers removed"
 
@@ -256,6 +272,73 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 puts "hold buffers removed: $removed"
 report_lane after
+
+# SETUP BY THRESHOLD VOLTAGE
+# A cell on a failing setup path takes the next faster flavour of the same size (RVT to LVT, LVT to SLVT).
+# The flavours share footprint and pins, so no wire changes. Clock cells, flip-flops, hold buffers and
+# macros keep theirs. Paths from scan_en are left out: the flow's SDC leaves it free for hold repair, while
+# functional timing holds it at 0 and shift runs at 10 ns.
+proc faster_master {name} {
+  foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slower $name]} {
+      set master [[ord::get_db] findMaster [string range $name 0 end-[string length $slower]]$faster]
+      return $master
+    }
+  }
+  return NULL
+}
+
+set swapped_total 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path startpoint]] ne "scan_en"} {
+      lappend paths $path
+    }
+  }
+  if {![llength $paths]} {
+    break
+  }
+  set swapped 0
+  set seen [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match hold* [$inst getName]]} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      set faster [faster_master [$master getName]]
+      if {$clock_cell || $faster eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  incr swapped_total $swapped
+  puts [format "threshold round %d: %d failing endpoints, %d cells swapped, setup %.1f ps" $round [llength $paths] \
+    $swapped [sta::worst_slack -max]]
+  if {!$swapped} {
+    break
+  }
+}
+puts "cells swapped to a faster flavour: $swapped_total"
+report_lane swapped
 
 # HOLD REPAIR
 # Paths still short of hold at either corner get delay cells. Only the new cells are legalised, so the
