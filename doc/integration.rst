@@ -224,7 +224,7 @@ SS once setup uncertainty is taken.
      - outside stands for
    * - ``rx_tvalid``, ``rx_tlast``, ``rx_tdata``, ``rx_tuser`` in
      - 400 ps
-     - -35 ps
+     - -15 ps
      - 408 ps
      - the top's 330 ps and its port buffer and wire
    * - ``vd_valid``, ``vd_data`` out
@@ -275,14 +275,20 @@ top's stream path so far is from its first clock tree on scratch lane views
 paths added about 40 ps that neither level counts. A lane budget of 450 ps
 was then tried and left -59.3 ps of setup slack inside the lane (run
 ``arf_lane_cts_2``), so the lane keeps 400 ps. On those views the top's
-repair closed the rest (+0.4 ps). The path on the routed top with the routed
-lane's views has not been measured yet, and the stream budget will be derived
-again from it (closure finding R-1).
+repair closed the rest (+0.4 ps). On the routed top trial (run
+``arf_top_trial_1``) the stream reached the lane pins 411 ps after the lane's
+mean register arrival at SS in the typical case and up to 453 ps in the
+worst, with the spine's registers, the top's reference, balanced 40 ps late.
+The spine balance now measures the H-tree as routed on M6 and M7, and the
+400 ps stands.
 
-The minimum delay of -35 ps on the lane inputs comes from the same first top
-run. With 0 ps, the top's derate on both clock paths and its 10 ps of hold
-uncertainty left the links 25.2 ps short of hold before repair. With -35 ps
-the lane's own hold repair holds that margin inside the lane. Hold on the
+The minimum delay of the map and spine inputs, -35 ps, comes from the same
+first top run. With 0 ps, the top's derate on both clock paths and its 10 ps
+of hold uncertainty left the links 25.2 ps short of hold before repair. The
+stream's minimum is measured: flat timing of the routed levels put its
+earliest data at the lanes' first cells 5.7 to 7.4 ps after the lane's mean
+register arrival at FF (run ``arf_lane_eco_2``), and the lane takes -15 ps,
+which leaves 20 ps for the spine's balance against the lanes. Hold on the
 spine-to-lane and lane-to-spine links is closed at the top, with flat timing,
 at FF.
 

@@ -559,15 +559,22 @@ scratch lane views with placement parasitics (run ``arf_top_cts_1``), the path
 from ``rx0_tvalid`` to the lane pin took 80 ps, and the derate on the two
 clock paths added about 40 ps that neither level counts. A lane budget of
 450 ps left -59.3 ps of setup slack inside the lane (run ``arf_lane_cts_2``),
-so the lane keeps 400 ps. The same path on the routed top with the routed lane's
-views has not been measured yet, and the stream budget is to be derived from
-it.
+so the lane keeps 400 ps. On the routed top trial (run ``arf_top_trial_1``)
+the stream reached the lane pins 411 ps after the lane's mean register arrival
+at SS in the typical case and up to 453 ps in the worst, with the spine's
+registers, the top's reference, balanced 40 ps late. The spine balance now
+measures the H-tree as routed on M6 and M7, and the 400 ps stands.
 
-Minimum input delays are -35 ps on the stream, map and spine inputs, and
-0 ps on the outputs. The top pays the derate on both clock paths and its own
-10 ps of hold uncertainty on these links, so the lane's own hold repair keeps
-35 ps of margin on its inputs. Hold on the links is then checked at the top,
-with flat timing, at FF.
+Minimum input delays are -15 ps on the stream inputs, -35 ps on the map and
+spine inputs, and 0 ps on the outputs. The stream's figure is measured. Flat
+timing of the routed levels put the stream's earliest data at the lanes' first
+cells 5.7 to 7.4 ps after the lane's mean register arrival at FF, against the
+mean arrival of all the block's registers (run ``arf_lane_eco_2``). The
+-15 ps leaves 20 ps for the spine's balance against the lanes, its share of
+the skew budget. The map and spine inputs keep the -35 ps of the first top
+run, where the top's derate on both clock paths and its 10 ps of hold
+uncertainty left those links 25.2 ps short of hold. Hold on every link is
+checked at the top, with flat timing, at FF.
 
 ``map_active`` gets the smallest outside budget because the lane needs the
 most time inside. The lookup is a 512-to-1 selection straight from the pins

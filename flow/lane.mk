@@ -44,7 +44,7 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 
 # LANE_ROUTE_ITERATIONS stops the detailed router after that many passes, with whatever markers are left.
 # Empty runs it to the end.
-LANE_ROUTE_ITERATIONS ?= 12
+LANE_ROUTE_ITERATIONS ?= 20
 LANE_ROUTE_ARGS = $(if $(LANE_ROUTE_ITERATIONS),DETAILED_ROUTE_ARGS='-droute_end_iter $(LANE_ROUTE_ITERATIONS) \
 	-drc_report_iter_step 1 -verbose 1')
 

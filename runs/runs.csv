@@ -29,3 +29,12 @@ flat_timing_1,both,flat,82f8041 (sign-off netlists and parasitics of arf_lane_si
 arf_top_signoff_1b,arf_top,signoff,cfb68d4 (arf_top_route_3 finished again with the supply fix),,,,0,4,,partial run: grid and ir pass with 1.12% VDD and 0.85% VSS drop; routing and electrical fail as before
 arf_lane_eco_1,arf_lane,eco,on a copy of arf_lane_route_3 (flow/scripts/lane_eco_hold.tcl),-16.9,-36.3,-0.3,,19,4228.4,831 hold buffers out in five rounds (10.25% to 8.97% of cell area); timing before reroute; route stopped halfway through its sixth pass with 19 markers
 arf_lane_route_3b,arf_lane,route,46aa214 flow (global route of arf_lane_grt_3) with 31 passes,,,,99,9,,six threads in 2 h 25 min; nine M4 markers against the power via stack at x = 7.2 um in the stream pin corner; not taken to GDS
+arf_lane_cts_4,arf_lane,cts,5bfbe34 (hold after the tree with HB delay cells; leaf buffers moved to their registers),-8.9,-34.2,1.6,,,4135.1,2791 HB4xp67 hold cells (6.9% of cell area); register spread 36.2 ps after balance
+arf_lane_grt_4,arf_lane,grt,5bfbe34 (global route repairs setup only),-12.1,-30.5,-38.8,0,,,no overflow against 99 edges; hold read on the global-route estimate is not repaired here
+arf_lane_route_4,arf_lane,route,5bfbe34 (global route of arf_lane_grt_4),-19.5,-462.1,-35.8,0,0,4135.8,seven passes on eight threads in 35 min; flow extraction; worst setup from scan_en (free in the flow SDC); worst hold on a hold cell that global-route setup repair made an SLVT BUFx4
+arf_lane_eco_2,arf_lane,eco,5bfbe34 with exact name lookup (database of arf_lane_route_4),-19.5,-453.6,-20.1,,0,4083.5,572 hold cells out and 60 delay cells in (5.78%); 24 cells to a faster flavour; three reroute passes
+arf_lane_signoff_3,arf_lane,signoff,1d9620b (database of arf_lane_eco_2),-13.6,-67.1,-21.2,,0,4083.5,all checks but slack pass (the pending rows for routing drc lvs port skew and clock slew failed only as empty); slack on 16 setup and 10 hold stream endpoints
+arf_lane_eco_3,arf_lane,eco,1d9620b with the stream minimum at -15 ps,-19.5,-412.6,-5.1,,0,4072.1,672 hold cells out and 48 delay cells in (5.51%); four reroute passes
+arf_lane_signoff_4,arf_lane,signoff,1d9620b (database of arf_lane_eco_3),-10.7,-17.0,-5.8,,0,4072.1,SIGNOFF FAIL only on record (figures moved from the recorded ones); open slack: 3 stream setup and 2 map_active hold endpoints; DRC LVS routing clocks pass
+arf_lane_eco_4,arf_lane,eco,HB1 and HB2 delay cells with placement estimates on new nets (adopted),-19.5,-412.6,-5.1,,0,4071.8,672 hold cells out and 45 delay cells in (5.50%); four reroute passes; flow extraction and flow SDC (scan_en free)
+arf_lane_signoff_5,arf_lane,signoff,database of arf_lane_eco_4,-11.6,-18.0,-5.8,,0,4071.8,SIGNOFF OPEN: 27 checks pass; slack open on 3 stream setup and 2 map_active hold endpoints; IR 0.97%; figures recorded in runs/signoff.csv

@@ -28,9 +28,9 @@ set outside [at_mean_arrival core_clk]
 set early_margin -35
 
 # STREAM INGRESS
-# The top's port buffer and wire add at least 22 ps at FF ahead of the lane pin, and the lane's mean arrival
-# may trail the top's by up to 35 ps (15 ps between taps, 20 ps of spine balance), so the stream's earliest
-# data comes no sooner than -13 ps. The flat timing across both levels checks the real paths.
+# With the spine balanced to the lanes, flat timing put the stream's earliest data at the lanes' first cells
+# 6 to 7 ps after the lane's mean register arrival at FF. The -15 ps leaves 20 ps for the spine's balance,
+# its share of the skew budget. The flat timing across both levels checks the real paths.
 set stream_early_margin -15
 set_input_delay {*}$outside -max 400 [get_ports {rx_tvalid rx_tlast rx_tdata* rx_tuser*}]
 set_input_delay {*}$outside -min $stream_early_margin [get_ports {rx_tvalid rx_tlast rx_tdata* rx_tuser*}]

@@ -347,7 +347,14 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+# A fix here needs a few ps, and an HB4xp67 took 146 ps at SS on a stream input, so only the two smallest
+# delay cells are free. New nets get placement estimates and the rest keep the extraction, so that the setup
+# bound of the repair sees the added cells' real load.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -verbose
 set_dont_use $delay_cells

@@ -16,65 +16,54 @@ lanes are the grey blocks, and the top's own cells are coloured by unit in the s
 
 Several targets are still missed, so the design is not signed off (see Status below). Figures come from the runs
 named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing figure that involves it rests on
-that view with a 10% derate. The lane figures come from `signoff run` on the routed lane of `arf_lane_route_3` and the
-top figures from `signoff run` on the routed top of `arf_top_route_3`, unless another run is named.
+that view with a 10% derate. Lane figures come from `signoff run` on the lane of `arf_lane_eco_4`
+(`arf_lane_signoff_5`). Top figures come from `signoff run` on the routed top of `arf_top_route_3`, placed on an
+earlier lane's views, or from the top trial `arf_top_trial_1` where named.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per lane | at least 600 Mpps (595 Mpps line rate) | 600.02 Mpps | bench `test=workload` |
 | latency, last beat to verdict | at most 11 cycles | 9 cycles | every bench run |
-| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | -51.7 ps, 57 endpoints, TNS -711 ps | `signoff run`, lane |
-| lane hold at FF | 0 ps | -0.26 ps, one endpoint | `signoff run`, lane |
-| top setup at SS (lanes as timing views) | 0 ps | -26.7 ps, 22 endpoints | `signoff run`, top |
-| flat setup at SS, both levels | 0 ps | -29.0 ps, TNS -610.5 ps | `make flat-timing` |
-| flat hold at FF, both levels | 0 ps | func -0.3 ps; shift -204 ps on the bridge synchronisers | `make flat-timing` |
-| lane cells | about 26,000 (limit 52,000) | 29,053 in synthesis | `signoff run`, lane |
+| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | -11.6 ps, 3 stream endpoints, TNS -18.0 ps | `arf_lane_signoff_5` |
+| lane hold at FF | 0 ps | -5.8 ps, 2 `map_active` endpoints | `arf_lane_signoff_5` |
+| top setup at SS (lanes as timing views) | 0 ps | -26.7 ps, 22 endpoints; trial -13.7 ps routed, +6.5 ps at global route | `arf_top_signoff_1`, `arf_top_trial_1` |
+| top hold in shift mode | 0 ps | -293 ps; trial -62 ps at global route on two scan inputs | `arf_top_signoff_1`, `arf_top_trial_1` |
+| flat setup at SS, both levels | 0 ps | -29.0 ps, TNS -610.5 ps | `flat_timing_2` |
+| flat hold at FF, both levels | 0 ps | func -0.3 ps; shift -204 ps on the bridge synchronisers | `flat_timing_2` |
+| lane cells | about 26,000 (limit 52,000) | 29,053 in synthesis | `arf_lane_signoff_5` |
 | top's own cells | about 14,000 (limit 28,000) | 16,033 | `runs/first_synthesis.rst` |
 | lane starting utilisation | 54% | 53.9% | `make check-floorplan` |
 | channel between partitions | at most 12 um | 11.88 um | `arf_top_floorplan_1` |
-| SLVT share | at most 28% of cells | lane 0.45%, top 0% | `make check-lane-routed`, `make check-top-routed` |
-| hold buffers | under 10% of cell area | lane 10.25% (over), top 3.44% | `make check-lane-routed`, `make check-top-routed` |
+| SLVT share | at most 28% of cells | lane 0.56%, top 0% | `make check-lane-routed`, `make check-top-routed` |
+| hold buffers | under 10% of cell area | lane 5.50%, top 3.44% | `make check-lane-routed`, `make check-top-routed` |
 | tap arrivals | within 15 ps | 1.7 ps at SS and at FF | `make check-top-routed` |
-| insertion delay | at most 590 ps | 470.6 ps at SS | `make check-top-routed` |
-| core-domain skew | at most 100 ps | 66.8 ps at SS, 63.1 ps at FF, SRAM pins included | `make check-top-routed` |
-| H-tree layers | M6 and M7 only | also 42.6 um on M4 and 141.9 um on M5 (over) | `make check-top-routed` |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.91% VDD, 0.49% VSS; top 1.12% VDD, 0.85% VSS; 2.03% in all on VDD | `signoff run`, lane; `arf_top_signoff_1b` |
-| global route overflow | none | lane 99 edges, top 0 | `arf_lane_grt_3`, `arf_top_route_3` |
-| detailed route markers | none | lane 123, top 4 | `arf_lane_route_3`, `arf_top_route_3` |
-| mutants | 26 of 30 and 14 of 20 | lane 93% and 75% | `signoff run`, lane |
-| coverage | 90% lines and branches | lane 98.7% and 97.9% | `signoff run`, lane |
+| insertion delay | at most 590 ps | 470.6 ps at SS; 291.8 ps inside the lane | `make check-top-routed`, `make check-lane-routed` |
+| core-domain skew | at most 100 ps | 66.8 ps at SS, 63.1 ps at FF, SRAM pins included; lane alone 61.5 ps | `make check-top-routed`, `make check-lane-routed` |
+| H-tree layers | M6 and M7 only | old top also 42.6 um on M4 and 141.9 um on M5; trial passes | `make check-top-routed`, `arf_top_trial_1` |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97%; top 1.12% VDD, 0.85% VSS | `arf_lane_signoff_5`, `arf_top_signoff_1b` |
+| global route overflow | none | lane 0, top 0 | `arf_lane_route_4`, `arf_top_route_3` |
+| detailed route markers | none | lane 0, top 4 (trial 0) | `arf_lane_eco_4`, `arf_top_route_3`, `arf_top_trial_1` |
+| DRC and LVS | clean | lane clean; top two M5 spacing errors | `arf_lane_signoff_5`, `arf_top_signoff_1` |
+| mutants | 26 of 30 and 14 of 20 | lane 93% and 75% | `arf_lane_signoff_5` |
+| coverage | 90% lines and branches | lane 98.7% and 97.9% | `arf_lane_signoff_5` |
 | scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the routed netlists | `make scan-lane scan-top` |
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS and through a full `signoff run`, and both
-verdicts are SIGNOFF FAIL. These items stand open in `signoff/pending`:
+The design is **not signed off**. The lane's `signoff run` ends SIGNOFF OPEN: 27 checks pass, and only slack stays
+open, on the items in `signoff/pending`. The top's last full run was SIGNOFF FAIL. These items are open:
 
-- The lane's route ends with 123 markers after thirteen router passes, most of them in the outer column's north-west
-  corner beside the stream pins and their hold chains. The same unfinished route leaves 35 DRC markers and 15 LVS
-  shorts.
-- The lane misses setup by 51.7 ps at SS on 57 stream-input endpoints, and hold by 0.26 ps at FF on one register
-  path.
-- One lane port register is 1.5 ps over its port-skew bar, and eight clock pins of one window leaf see 78.7 ps of
-  clock slew at TT against 60 ps.
-- Hold buffers take 10.25% of the routed lane's cell area, against under 10%.
-- The top's route leaves four M5 markers and two M5 spacing errors where two AHB pins meet the ends of VSS straps at
-  the south edge.
-- The top misses setup by 26.7 ps at SS on 22 endpoints, from the map's alarm registers to its group clock gate
-  enables.
-- In shift mode the top misses hold by up to 293 ps on the bridge synchronisers and 197 ps on the output hold of
-  `ahb_hreadyout`.
-- 61 spine pins exceed the 320 ps slew limit at SS (worst 361.5 ps), and `scan_in[16]` to `scan_in[18]` have no port
-  buffers.
-- The H-tree also runs on M4 (42.6 um) and M5 (141.9 um) besides M6 and M7.
-- Flat timing across both levels misses setup by 29.0 ps at SS in func, and hold by 0.3 ps at FF in func and by
-  293 ps at SS and 204 ps at FF in shift.
-- The top's level check fails while the lane's own run fails.
+- The lane misses setup by 11.6 ps at SS on three stream inputs whose hold chains keep a cell that the global route's
+  setup repair made an SLVT BUFx4, and hold by 5.8 ps at FF on two `map_active` inputs of the 512-to-1 lookup. Three
+  ECO attempts (`runs/arf_lane_eco_2.rst`) did not close them. The global route step now keeps hold cells as the tree
+  built them, which takes effect at the next full lane run.
+- The top's last sign-off run was on a top placed on an earlier lane's views. The trial on the previous lane
+  (`runs/arf_top_trial_1.rst`) closed the shift-mode bridge crossings, the map enables at global route, the H-tree
+  layers and the AHB pin markers, and left shift hold on two scan inputs, the slews on the map nets and the core skew
+  after the map launch move to be confirmed on a routed top.
+- Flat timing across both levels has not been run on the current lane.
 
-The closure findings R-1 to R-7 of the design review describe most of these with their fixes. A hold-buffer ECO
-tried on a copy of the routed lane (`runs/arf_lane_eco_1.rst`) took the hold share from 10.25% to 8.97%, but it has
-not yet reached GDS. The hand-off views that `make handoff` writes come from these routed databases and are not
-signed off either.
+The hand-off views that `make handoff` writes come from the routed databases and are not signed off either.
 
 ## RTL freeze
 
@@ -105,7 +94,7 @@ checks.
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
-| `make lane-final`, `make lane-views` | the lane to GDS, and its LEF abstract and Liberty per corner |
+| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS, its hold ECO (the database that is signed off), and its LEF abstract and Liberty per corner |
 | `make top-final` | the top to GDS with the lane as a hardened macro |
 | `make top-merge`, `make top-refinish` | the top's GDS merge again, or its finishing steps and merge, after a lane route |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts |
@@ -114,8 +103,7 @@ checks.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
 
 `build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and
-`TOP_ROUTE_ITERATIONS` stop each level's detailed router after that many passes (12 and 20 by default, as in the runs
-above), and `SIGNOFF_FLAGS=--record` lets the sign-off runs write their figures to `runs/signoff.csv`.
+`TOP_ROUTE_ITERATIONS` stop each level's detailed router after that many passes (20 by default at both levels), and `SIGNOFF_FLAGS=--record` lets the sign-off runs write their figures to `runs/signoff.csv`.
 
 ## Layout of the repository
 
