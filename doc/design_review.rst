@@ -199,43 +199,54 @@ that covers it and whether the fault is still open.
        estimate, whose mean register arrival came within 7 ps of the
        extraction at SS, where the global-route estimate was 95 ps early.
        Hold uses HB delay cells, and a hold ECO on the routed lane uses the
-       extraction. The stream budget is derived again from the top's
-       measured path.
+       extraction. The stream's minimum budget is -15 ps, from the flat
+       timing of the routed levels.
      - lane sign-off run (slack, routing, drc, lvs),
-       ``make check-lane-routed`` (hold buffers)
-     - open
+       ``make check-lane-routed`` (hold buffers); runs ``arf_lane_route_4``
+       and ``arf_lane_eco_2`` to ``arf_lane_eco_4``
+     - open: routing, DRC, LVS and hold cells (5.50%) pass; 3 stream setup
+       endpoints at -11.6 ps and 2 map_active hold endpoints at -5.8 ps
    * - R-2
      - In shift mode one scan clock drives both clock pins. At SS it arrives
        at 91 ps on the ``hclk`` tree and at 426 ps on the core tree, so the
        bridge's synchroniser inputs miss hold by 293 ps and
        ``ahb_hreadyout`` misses its output hold by 197 ps.
      - serious
-     - The ``hclk`` tree is balanced to the core tree's insertion.
-     - top sign-off run (slack, shift mode), ``make flat-timing`` (shift)
-     - open
+     - The ``hclk`` tree is balanced to the core tree's insertion, and the
+       flow times the crossings, the scan ports and the core reset as shift
+       does, so that its hold repair covers them.
+     - top sign-off run (slack, shift mode), ``make flat-timing`` (shift);
+       run ``arf_top_trial_1``
+     - open: the trial's crossings pass, two scan inputs stayed at -62 ps at
+       global route, and their fix awaits a routed top
    * - R-3
      - The top has -26.7 ps of setup slack at SS on 22 endpoints, from the
        map's alarm registers to the enables of the map's group clock gates.
      - serious
-     - No fix chosen yet.
-     - top sign-off run (slack, func mode)
-     - open
+     - The cause is clock skew: the alarm registers sat on the free branch,
+       200 ps after the gates. The tree hook moves the registers that launch
+       into the map onto the gates' clock and caps their advance.
+     - top sign-off run (slack, func mode); run ``arf_top_trial_1``
+     - open: +6.5 ps at global route, not yet routed
    * - R-4
      - 61 spine pins are over the 320 ps slew limit at SS, the worst at
        361.5 ps, and ``scan_in[16]`` to ``scan_in[18]`` drive their chains
        without port buffers.
      - minor
      - The scan stitch now adds a buffer at each of these ports, from the
-       top's next placement. No fix is chosen yet for the slew.
-     - top sign-off run (electrical)
-     - open
+       top's next placement. The slews were map valid bits driving four
+       lanes' pins, and repairs now aim 40% under the limit.
+     - top sign-off run (electrical); run ``arf_top_trial_1``
+     - open: port buffers present; slews pass at global route only
    * - R-5
      - The H-tree nets also run 42.6 um on M4 and 141.9 um on M5, where the
        H-tree must stay on M6 and M7.
      - minor
-     - No fix chosen yet.
-     - ``make check-top-routed`` (H-tree layers)
-     - open
+     - flow/arf_top/htree_guides.tcl rewrites the H-tree nets' guides after
+       global route: via stacks at the pins, M7 along columns, M6 along
+       rows.
+     - ``make check-top-routed`` (H-tree layers); run ``arf_top_trial_1``
+     - closed on the routed trial; to be confirmed on the next top
    * - R-6
      - The top was placed and routed on the views of an earlier lane, and its
        GDS was merged with a newer lane, so the top's timing and its layout
@@ -249,7 +260,8 @@ that covers it and whether the fault is still open.
      - Flat timing across both levels gives -29.0 ps of setup slack at SS
        in func and -293 ps of hold slack in shift.
      - serious
-     - The shift hold is the case of R-2 and takes its fix. No fix is chosen
-       yet for the func setup.
+     - The shift hold is the case of R-2 and takes its fix. The func setup
+       is the stream's, which the lane's ECO and the top's spine balance on
+       routed clock estimates address.
      - ``make flat-timing``
      - open

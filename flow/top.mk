@@ -50,8 +50,9 @@ $(TOP_BUILD)/lane_clock.txt: $(LANE_VIEWS)/arf_lane.lef
 top-cts: top-place $(TOP_BUILD)/lane_clock.txt
 	$(TOP_FLOW) cts
 
+# flow/arf_top/grt.tcl routes once and allows what overflow is left, which the flow's own step does not.
 top-grt: top-cts
-	$(TOP_FLOW) grt
+	$(call TOP_RUN,grt.tcl)
 
 # TOP_ROUTE_ITERATIONS stops the detailed router after that many passes, with whatever markers are left.
 TOP_ROUTE_ITERATIONS ?= 20

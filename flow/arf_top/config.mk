@@ -92,11 +92,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
-# Two gcells at the lanes' spine-side edge (y = 107.7 um), where the lane abstract leaves no horizontal
-# capacity, kept one map wire each over after 30 iterations. The detailed router takes them. The flow's
-# incremental reroute after its repairs stops on any overflow, so the top is repaired after the tree only.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/htree_guides.tcl
 
 # FINISHING
