@@ -87,8 +87,8 @@ lane-reports: lane-place
 		-r flow/scripts/layout_image.py
 
 # The flow's own routing picture with its markers, scaled for runs/.
-lane-route-picture: $(LANE_RESULTS)/6_final.gds
-	klayout -zz -rd source=$(LANE_REPORTS)/final_routing.webp.png -rd image=runs/arf_lane_route.png -rd width=400 \
+lane-route-picture: $(LANE_FINAL)/6_final.gds
+	klayout -zz -rd source=$(LANE_WORK)/reports/asap7/arf_lane/eco/final_routing.webp.png -rd image=runs/arf_lane_route.png -rd width=400 \
 		-r flow/scripts/image_scale.py
 
 lane-early: lane-place

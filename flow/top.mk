@@ -13,7 +13,7 @@ TOP_PICTURE = klayout -b -r flow/scripts/layout_image.py -rd table=$(TOP_REPORTS
 	-rd image=$(TOP_REPORTS)/$(1)_layout.png
 
 .PHONY: top-synth top-floorplan top-power-sources top-place top-reports top-cts top-grt top-route top-final \
-	top-merge top-refinish top-route-reports top-early top-signoff top-clean
+	top-merge top-refinish top-route-picture top-route-reports top-early top-signoff top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -73,6 +73,11 @@ top-merge:
 top-refinish:
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
+
+# The flow's own routing picture, scaled for runs/.
+top-route-picture:
+	klayout -zz -rd source=$(TOP_REPORTS)/final_routing.webp.png -rd image=runs/arf_top_route.png -rd width=400 \
+		-r flow/scripts/image_scale.py
 
 top-route-reports: top-final
 	$(TOP_FLOW) run RUN_SCRIPT=flow/arf_top/place_report.tcl RUN_LOG_NAME_STEM=route_report REPORT_STAGE=route

@@ -76,3 +76,6 @@ The finished lane, timed with the flow's extraction, still misses::
   holds the hold cells dont_touch during its repair, from the next run.
 
 These go to the hold ECO (``runs/arf_lane_eco_2.rst``).
+
+runs/arf_lane_route.png is the flow's routing picture of the lane after its
+hold ECO (``arf_lane_eco_4``), scaled by ``make lane-route-picture``.

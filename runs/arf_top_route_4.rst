@@ -1,0 +1,52 @@
+Top rebuilt on the current lane
+===============================
+
+The top went from synthesis to detailed route on the views of the lane of
+``arf_lane_eco_3`` (LEF unchanged, Liberty of the ECO'd lane), with the fixes of
+``arf_top_trial_1`` and the three changes made after it. The views of
+``arf_lane_eco_4`` replaced those of ``eco_3`` while the top's tree step ran.
+The two lanes differ only in the ECO's delay cells (45 against 48 added), and
+sign-off reads the newer views.
+
+Tree
+----
+
+From the tree step's log::
+
+    Spine mean 414.5 ps, lane taps 149.0/149.0/148.7/148.7 ps, target 418.3 ps
+    Spine balance: 3 delay buffers, 3.9 ps short of the lanes' mean register arrival
+    Tap spread 0.2 ps
+    Fast corner: spine mean 249.4 ps, lanes' mean register arrival 260.5 ps
+    Fabric clock balance: 18 delay buffers of 17.5 ps, fabric clock at 409.7 ps against 416.1 ps
+    Fast corner: fabric clock at 231.7 ps, core clock at 250.0 ps
+    [INFO RSZ-0046] Found 1205 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1574 hold buffers.
+
+The taps now read 149 ps at SS on the M7 estimate, against 215 ps on the
+platform's estimate before and 171 ps routed on the trial, so the spine may
+come out up to 22 ps early once routed. 27 alarm and map-set registers moved
+behind five launch buffers beside the map's clock gates.
+
+Global route
+------------
+
+The flow's own step failed twice::
+
+    M6              821168         12017            1.46%             1 /  0 /  9
+    M7             1597387         73807            4.62%             0 /  1 / 12
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The report names two gcells at y = 107.7 um on the lanes' spine-side edges,
+each with no horizontal capacity and one map wire
+(``u_spine.u_map.g_group[6].g_entry[200].valid`` and one more). With
+``-allow_congestion`` the first route went through, but the step's incremental
+reroutes after repair and after power recovery stop on any overflow. The top
+now routes with flow/arf_top/grt.tcl, which routes once with the remainder
+allowed, applies the H-tree guides and writes the database. Its estimate read
+-6.2 ps of setup and -5.2 ps of hold.
+
+Detailed route
+--------------
+
+Seven threads, at most twenty passes. The first pass took about twenty
+minutes and left 5,971 markers (the trial: 5,824).

@@ -9,8 +9,9 @@ mitigation map.
 
 <img src="runs/arf_top_route.png" alt="Routed top level" width="360">
 
-*The routed top (258.336 x 257.04 um, run `arf_top_route_3`), drawn by `flow/scripts/layout_image.py`. The four
-lanes are the grey blocks, and the top's own cells are coloured by unit in the spine, the channel and the edge strips.*
+*The routed top (258.336 x 257.04 um) of the trial `arf_top_trial_1`: the flow's own routing picture, scaled by
+`make top-route-picture`. The four lanes are the pink blocks, and the spine, the channel and the edge strips carry the
+top's cells and wires.*
 
 ## Targets and results
 
