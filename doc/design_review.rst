@@ -245,8 +245,9 @@ that covers it and whether the fault is still open.
      - flow/arf_top/htree_guides.tcl rewrites the H-tree nets' guides after
        global route: via stacks at the pins, M7 along columns, M6 along
        rows.
-     - ``make check-top-routed`` (H-tree layers); run ``arf_top_trial_1``
-     - closed on the routed trial; to be confirmed on the next top
+     - ``make check-top-routed`` (H-tree layers); runs ``arf_top_trial_1``
+       and ``arf_top_route_4``
+     - closed: M6 41.5 um and M7 254.3 um, drops to the pins only
    * - R-6
      - The top was placed and routed on the views of an earlier lane, and its
        GDS was merged with a newer lane, so the top's timing and its layout
@@ -254,8 +255,9 @@ that covers it and whether the fault is still open.
      - serious
      - The top is placed and routed again on the current lane's views, and
        merged with the GDS of that same lane.
-     - ``make signoff`` from a clean checkout
-     - open
+     - ``make signoff`` from a clean checkout; run ``arf_top_route_4``
+     - open: the top was rebuilt from synthesis on the current lane and
+       routed clean; its sign-off run is still to be made
    * - R-7
      - Flat timing across both levels gives -29.0 ps of setup slack at SS
        in func and -293 ps of hold slack in shift.

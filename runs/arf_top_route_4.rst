@@ -48,5 +48,34 @@ allowed, applies the H-tree guides and writes the database. Its estimate read
 Detailed route
 --------------
 
-Seven threads, at most twenty passes. The first pass took about twenty
-minutes and left 5,971 markers (the trial: 5,824).
+Seven threads, at most twenty passes. The router finished clean in five
+passes and 59 minutes::
+
+    pass      0      1     2    3    4
+    markers  5,971   982   599  1    0
+
+The flow's final report on the routed top (flow SDC, flow extraction) reads::
+
+    wns max -51.89     from u_spine.u_map.alarm_dst_q[0][0], one of the alarm registers left on the free branch
+    worst hold -19.37  on a map entry's hold count
+    _15523_/Y                             320.00  350.25  -30.25 (VIOLATED)
+
+so the map enables (R-3) and one map net's slew (R-4) are not closed on the
+routed top. ``make check-top-routed`` on the same database met every target::
+
+    PASS  insertion                       475.7 ps at u_spine.u_bridge_core.bridge_read_data[7]$_DFFE_PP_/CLK, target 590
+    PASS  skew                            92.2 ps, from 383.5 at u_spine.u_map.alarm_dst_q[3][8]$_DFF_P_/CLK to 475.7 at u_spine.u_bridge_core.bridge_read_data[7]$_DFFE_PP_/CLK, target 100
+    PASS  tap arrivals                    0.5 ps apart (u_lane0 169.3, u_lane1 169.7, u_lane2 169.2, u_lane3 169.6), target 15
+    PASS  skew                            66.7 ps (FF)
+    PASS  tap arrivals                    0.4 ps apart (FF)
+    PASS  hold buffers                    5.12% of cell area (1962 cells, 143.0 of 2795.4 um2), target under 10%
+    PASS  slvt cells                      0.00% of cells (0 of 20571), target at most 28%
+    PASS  h-tree layers                   9 nets to 4 lane pins, M2 3.3 um, M3 1.3 um, M4 6.8 um, M5 2.3 um, M6 41.5 um, M7 254.3 um, target M6/M7 with drops up to 3.0 um
+
+The routed taps came out at 169.5 ps at SS, against 149 ps on the M7
+estimate, so the spine is about 20 ps early against the lanes. The skew of
+92.2 ps is between a moved alarm register (383.5 ps) and the bridge's read
+data (475.7 ps).
+
+Not run on this top: ``signoff run`` (the top's pending rows still describe
+``arf_top_signoff_1``), flat timing and ``make handoff``.

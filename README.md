@@ -9,7 +9,7 @@ mitigation map.
 
 <img src="runs/arf_top_route.png" alt="Routed top level" width="360">
 
-*The routed top (258.336 x 257.04 um) of the trial `arf_top_trial_1`: the flow's own routing picture, scaled by
+*The routed top (258.336 x 257.04 um) of `arf_top_route_4`: the flow's own routing picture, scaled by
 `make top-route-picture`. The four lanes are the pink blocks, and the spine, the channel and the edge strips carry the
 top's cells and wires.*
 
@@ -18,8 +18,8 @@ top's cells and wires.*
 Several targets are still missed, so the design is not signed off (see Status below). Figures come from the runs
 named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing figure that involves it rests on
 that view with a 10% derate. Lane figures come from `signoff run` on the lane of `arf_lane_eco_4`
-(`arf_lane_signoff_5`). Top figures come from `signoff run` on the routed top of `arf_top_route_3`, placed on an
-earlier lane's views, or from the top trial `arf_top_trial_1` where named.
+(`arf_lane_signoff_5`). Top figures come from the rebuilt top of `arf_top_route_4` where named, whose `signoff run` has not
+been made yet, and otherwise from `signoff run` on the earlier top of `arf_top_route_3`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ earlier lane's views, or from the top trial `arf_top_trial_1` where named.
 | latency, last beat to verdict | at most 11 cycles | 9 cycles | every bench run |
 | lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | -11.6 ps, 3 stream endpoints, TNS -18.0 ps | `arf_lane_signoff_5` |
 | lane hold at FF | 0 ps | -5.8 ps, 2 `map_active` endpoints | `arf_lane_signoff_5` |
-| top setup at SS (lanes as timing views) | 0 ps | -26.7 ps, 22 endpoints; trial -13.7 ps routed, +6.5 ps at global route | `arf_top_signoff_1`, `arf_top_trial_1` |
+| top setup at SS (lanes as timing views) | 0 ps | -26.7 ps, 22 endpoints (sign-off, old top); -51.9 ps on the map enables in the flow's report of the rebuilt top | `arf_top_signoff_1`, `arf_top_route_4` |
 | top hold in shift mode | 0 ps | -293 ps; trial -62 ps at global route on two scan inputs | `arf_top_signoff_1`, `arf_top_trial_1` |
 | flat setup at SS, both levels | 0 ps | -29.0 ps, TNS -610.5 ps | `flat_timing_2` |
 | flat hold at FF, both levels | 0 ps | func -0.3 ps; shift -204 ps on the bridge synchronisers | `flat_timing_2` |
@@ -36,14 +36,14 @@ earlier lane's views, or from the top trial `arf_top_trial_1` where named.
 | lane starting utilisation | 54% | 53.9% | `make check-floorplan` |
 | channel between partitions | at most 12 um | 11.88 um | `arf_top_floorplan_1` |
 | SLVT share | at most 28% of cells | lane 0.56%, top 0% | `make check-lane-routed`, `make check-top-routed` |
-| hold buffers | under 10% of cell area | lane 5.50%, top 3.44% | `make check-lane-routed`, `make check-top-routed` |
-| tap arrivals | within 15 ps | 1.7 ps at SS and at FF | `make check-top-routed` |
-| insertion delay | at most 590 ps | 470.6 ps at SS; 291.8 ps inside the lane | `make check-top-routed`, `make check-lane-routed` |
-| core-domain skew | at most 100 ps | 66.8 ps at SS, 63.1 ps at FF, SRAM pins included; lane alone 61.5 ps | `make check-top-routed`, `make check-lane-routed` |
-| H-tree layers | M6 and M7 only | old top also 42.6 um on M4 and 141.9 um on M5; trial passes | `make check-top-routed`, `arf_top_trial_1` |
+| hold buffers | under 10% of cell area | lane 5.50%, top 5.12% | `make check-lane-routed`, `make check-top-routed` (`arf_top_route_4`) |
+| tap arrivals | within 15 ps | 0.5 ps at SS, 0.4 ps at FF | `make check-top-routed` (`arf_top_route_4`) |
+| insertion delay | at most 590 ps | 475.7 ps at SS; 291.8 ps inside the lane | `make check-top-routed` (`arf_top_route_4`), `make check-lane-routed` |
+| core-domain skew | at most 100 ps | 92.2 ps at SS, 66.7 ps at FF, SRAM pins included; lane alone 61.5 ps | `make check-top-routed` (`arf_top_route_4`), `make check-lane-routed` |
+| H-tree layers | M6 and M7 only | M6 41.5 um, M7 254.3 um, drops to the pins only | `make check-top-routed` (`arf_top_route_4`) |
 | static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97%; top 1.12% VDD, 0.85% VSS | `arf_lane_signoff_5`, `arf_top_signoff_1b` |
-| global route overflow | none | lane 0, top 0 | `arf_lane_route_4`, `arf_top_route_3` |
-| detailed route markers | none | lane 0, top 4 (trial 0) | `arf_lane_eco_4`, `arf_top_route_3`, `arf_top_trial_1` |
+| global route overflow | none | lane 0; top two gcells over by one, left to the detailed router | `arf_lane_route_4`, `arf_top_route_4` |
+| detailed route markers | none | lane 0, top 0 | `arf_lane_eco_4`, `arf_top_route_4` |
 | DRC and LVS | clean | lane clean; top two M5 spacing errors | `arf_lane_signoff_5`, `arf_top_signoff_1` |
 | mutants | 26 of 30 and 14 of 20 | lane 93% and 75% | `arf_lane_signoff_5` |
 | coverage | 90% lines and branches | lane 98.7% and 97.9% | `arf_lane_signoff_5` |
@@ -52,16 +52,17 @@ earlier lane's views, or from the top trial `arf_top_trial_1` where named.
 ## Status
 
 The design is **not signed off**. The lane's `signoff run` ends SIGNOFF OPEN: 27 checks pass, and only slack stays
-open, on the items in `signoff/pending`. The top's last full run was SIGNOFF FAIL. These items are open:
+open, on the items in `signoff/pending`. The top's last full run, on the earlier top, was SIGNOFF FAIL. These items
+are open:
 
 - The lane misses setup by 11.6 ps at SS on three stream inputs whose hold chains keep a cell that the global route's
   setup repair made an SLVT BUFx4, and hold by 5.8 ps at FF on two `map_active` inputs of the 512-to-1 lookup. Three
   ECO attempts (`runs/arf_lane_eco_2.rst`) did not close them. The global route step now keeps hold cells as the tree
   built them, which takes effect at the next full lane run.
-- The top's last sign-off run was on a top placed on an earlier lane's views. The trial on the previous lane
-  (`runs/arf_top_trial_1.rst`) closed the shift-mode bridge crossings, the map enables at global route, the H-tree
-  layers and the AHB pin markers, and left shift hold on two scan inputs, the slews on the map nets and the core skew
-  after the map launch move to be confirmed on a routed top.
+- The top was rebuilt on the current lane (`runs/arf_top_route_4.rst`) and routed clean, and `make check-top-routed`
+  meets every target on it, the H-tree layers included. Its own `signoff run` has not been made. The flow's final
+  report still misses setup by 51.9 ps on the map enables, hold by 19.4 ps on a map entry, and the slew limit by
+  30 ps on one map net, and the two scan inputs' shift hold is unconfirmed.
 - Flat timing across both levels has not been run on the current lane.
 
 The hand-off views that `make handoff` writes come from the routed databases and are not signed off either.
