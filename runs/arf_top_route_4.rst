@@ -77,5 +77,12 @@ estimate, so the spine is about 20 ps early against the lanes. The skew of
 92.2 ps is between a moved alarm register (383.5 ps) and the bridge's read
 data (475.7 ps).
 
+``make scan-top`` flushed all 19 chains of this top with the lane of
+``arf_lane_eco_4`` (16 lane chains of 891 or 892 flops, the spine's core
+chains of 1,198 and 1,197 and its fabric chain of 106, each with as many
+inversions)::
+
+    PASS  scan shift arf_top: 19 of 19 chains
+
 Not run on this top: ``signoff run`` (the top's pending rows still describe
 ``arf_top_signoff_1``), flat timing and ``make handoff``.
