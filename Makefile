@@ -45,13 +45,13 @@ SIGNOFF_FLAGS ?=
 signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1)" && \
 	if ( $(2) ) > build/signoff/$(1).log 2>&1; then echo PASS > $(SIGNOFF_STATUS)/$(1); \
 	else echo FAIL > $(SIGNOFF_STATUS)/$(1); fi; echo "$$(cat $(SIGNOFF_STATUS)/$(1))  $(1)"
-SIGNOFF_STEPS = lane-views lane-signoff top-final top-signoff checks scan-lane scan-top flat-timing
+SIGNOFF_STEPS = lane-views lane-signoff top-eco top-signoff checks scan-lane scan-top flat-timing
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@$(call signoff_step,lane-views,$(MAKE) --no-print-directory -j1 lane-views)
 	@$(call signoff_step,lane-signoff,$(MAKE) --no-print-directory -j1 lane-signoff) & \
-	$(call signoff_step,top-final,$(MAKE) --no-print-directory -j1 top-final); \
+	$(call signoff_step,top-eco,$(MAKE) --no-print-directory -j1 top-eco); \
 	wait
 	@$(call signoff_step,top-signoff,$(MAKE) --no-print-directory -j1 top-signoff)
 	@$(call signoff_step,checks,$(MAKE) --no-print-directory -j1 check-lane-routed check-top-routed)

@@ -45,7 +45,7 @@ check-top-floorplan-selftest:
 # ROUTED DESIGN
 # Parasitics default to the flow's own extraction. Point these at the sign-off SPEF of each corner when it exists.
 LANE_ROUTED ?= build/arf_lane/results/asap7/arf_lane/eco/6_final
-TOP_ROUTED  ?= $(CHECKS_TOP)/6_final
+TOP_ROUTED  ?= build/arf_top/results/asap7/arf_top/eco/6_final
 LANE_SPEF   ?= $(LANE_ROUTED).spef
 TOP_SPEF    ?= $(TOP_ROUTED).spef
 FLAT_ENV = CHECK_NETLISTS="$(LANE_ROUTED).v $(TOP_ROUTED).v" CHECK_TOP=arf_top \

@@ -10,12 +10,13 @@ asap7_liberty = $(foreach vt,L R SL,$(addprefix $(ASAP7_LIBS)/asap7sc7p5t_,AO_$(
 	SEQ_$(vt)VT_$(1)_nldm_220123.lib))
 
 # Each level is checked on its furthest database, the routed one once it exists.
-# The lane's routed database is the hold ECO's variant, and its scan chains are recorded at placement.
+# Each level's routed database is its timing ECO's variant, and the scan chains are recorded at placement.
 SCRIPTS_LANE_RESULTS = build/arf_lane/results/asap7/arf_lane/base
 SCRIPTS_LANE_FINAL   = build/arf_lane/results/asap7/arf_lane/eco
 SCRIPTS_TOP_RESULTS  = build/arf_top/results/asap7/arf_top/base
+SCRIPTS_TOP_FINAL    = build/arf_top/results/asap7/arf_top/eco
 LANE_SCAN_DB ?= $(firstword $(wildcard $(SCRIPTS_LANE_FINAL)/6_final.odb) $(SCRIPTS_LANE_RESULTS)/3_place.odb)
-TOP_SCAN_DB  ?= $(firstword $(wildcard $(SCRIPTS_TOP_RESULTS)/6_final.odb) $(SCRIPTS_TOP_RESULTS)/3_place.odb)
+TOP_SCAN_DB  ?= $(firstword $(wildcard $(SCRIPTS_TOP_FINAL)/6_final.odb) $(SCRIPTS_TOP_RESULTS)/3_place.odb)
 LANE_CHAINS  ?= $(SCRIPTS_LANE_RESULTS)/scan_chains.json
 TOP_CHAINS   ?= $(SCRIPTS_TOP_RESULTS)/scan_chains.json
 

@@ -12,7 +12,7 @@ TOP_RUN = $(TOP_FLOW) run RUN_SCRIPT=flow/arf_top/$(1) RUN_LOG_NAME_STEM=$(basen
 TOP_PICTURE = klayout -b -r flow/scripts/layout_image.py -rd table=$(TOP_REPORTS)/$(1)_layout.tsv \
 	-rd image=$(TOP_REPORTS)/$(1)_layout.png
 
-.PHONY: top-synth top-floorplan top-power-sources top-place top-reports top-cts top-grt top-route top-final \
+.PHONY: top-synth top-floorplan top-power-sources top-place top-reports top-cts top-grt top-route top-final top-eco \
 	top-merge top-refinish top-route-picture top-route-reports top-early top-signoff top-clean
 
 top-synth:
@@ -65,9 +65,31 @@ top-route: top-grt
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# TIMING ECO
+# The routed top's last setup, slew and hold misses are mended on a flow variant of its own, which checks,
+# sign-off and hand-off read. The top keeps its hold buffers, which are 5% of its cell area.
+TOP_FINAL = $(TOP_BUILD)/results/asap7/arf_top/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+TOP_ECO_HOLD_MARGIN ?= 6
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_ROUTE_ITERATIONS ?= 20
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/timing_eco.tcl flow/constraints/arf_top_func.sdc
+	mkdir -p $(TOP_FINAL)
+	$(TOP_ECO_FLOW) ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/flow/constraints/arf_top_func.sdc \
+		ECO_REMOVE_HOLD_BUFFERS=0 ECO_REROUTE_NEIGHBOURS=1 ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report do-gds
+
+# The routed top is finished first, and the ECO then runs only when the finished top or its own inputs changed.
+top-eco: top-final $(TOP_FINAL)/6_final.gds
+
 # The lane's GDS joins the top's only in the last merge, so a lane routed again needs no more than this.
 top-merge:
 	$(TOP_FLOW) do-gds
+	$(TOP_ECO_FLOW) do-gds
 
 # Finishing again from the routed database, after a change to the finishing hooks.
 top-refinish:
@@ -86,7 +108,7 @@ top-route-reports: top-final
 top-early: top-place
 	TMPDIR=/tmp signoff run signoff/arf_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/early
 
-top-signoff: top-final
+top-signoff: top-eco
 	TMPDIR=/tmp signoff run signoff/arf_top.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/arf_top
 
 top-clean:

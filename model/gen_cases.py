@@ -516,6 +516,7 @@ def build_map():
     period = 65537
     attack_seed = 0x1F2E3D4C
     attack_field = payload_field(payload_bytes(attack_seed), 0)
+    quiet_seed = 0x6A7B8C9D
 
     # An odd period lets an alarm land on a boundary edge, since alarms always set the map on odd edges
     case.write(EPOCH_PERIOD, period)
@@ -551,8 +552,9 @@ def build_map():
     def benign_source():
         return rng.randrange(1 << 32)
 
-    def probe(lane, dst, last, port=53, seed=None):
-        packet = case.send(lane, dst, benign_source(), port, 64, seed=seed, at=last - 1)
+    def probe(lane, dst, last, port=53, seed=None, source=None):
+        source = benign_source() if source is None else source
+        packet = case.send(lane, dst, source, port, 64, seed=seed, at=last - 1)
         if packet.last_edge != last:
             raise ValueError(f"map probe on lane {lane} missed edge {last}")
 
@@ -629,8 +631,15 @@ def build_map():
     sweep(second + 1000)
     case.wait_until(2 * period + 7000)
     attack(3, 45, length=3000, spacing=2)
+
+    # Each probe below reads on the edge after the third boundary, two edges behind a packet of the
+    # previous epoch on the same source set, and takes that count through the bypass with one halving.
+    # An odd period puts the boundary on the write edge between the two reads. Lanes 1 and 2 keep the
+    # first packet off their attacked destinations.
     for lane, dst in enumerate([301, 44, 41, 302]):
-        probe(lane, dst, third - 1)
+        source = benign_source()
+        case.send(lane, dst if lane in (0, 3) else 100 + lane, source, 6000, 64, seed=quiet_seed, at=third - 4)
+        probe(lane, dst, third - 1, source=source)
     for lane, dst in enumerate([302, 41, 44, 301]):
         probe(lane, dst, third + 1 + (lane % 2))
     for lane in range(LANES):

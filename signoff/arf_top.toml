@@ -3,13 +3,14 @@ design = "designs/arf_top.json"
 
 [vars]
 top = "build/arf_top/results/asap7/arf_top/base"
+top_final = "build/arf_top/results/asap7/arf_top/eco"
 lane = "build/arf_lane/results/asap7/arf_lane/eco"
 views = "build/arf_lane/views"
 
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$top/6_final.odb"
-gds = "$top/6_final.gds"
+odb = "$top_final/6_final.odb"
+gds = "$top_final/6_final.gds"
 
 [[mode]]
 name = "func"

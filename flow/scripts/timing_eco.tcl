@@ -1,15 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# FINISHED LANE
+# FINISHED BLOCK
 # The flow's own extraction serves both corners.
-set source $::env(LANE_ECO_SOURCE)
+set source $::env(ECO_SOURCE)
 read_db $source/6_final.odb
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source/6_final.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(LANE_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +19,7 @@ proc is_hold_buffer {inst} {
     && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
-proc report_lane {stage} {
+proc report_block {stage} {
   global block dbu
   set hold_count 0
   set hold_area 0.0
@@ -118,9 +118,9 @@ proc buffers_after {inst} {
   return $found
 }
 
-# Nets on a scan port or on the clock are left alone, with their buffers.
+# Nets on a scan port, on the clock or kept by dont_touch are left alone, with their buffers.
 proc is_fixed_net {net} {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
     return 1
   }
   foreach bterm [$net getBTerms] {
@@ -131,7 +131,7 @@ proc is_fixed_net {net} {
   return 0
 }
 
-report_lane before
+report_block before
 
 # Guides of a net, to hand on to the nets that replace it.
 proc net_guides {net} {
@@ -162,9 +162,11 @@ set touched {}
 # A buffer goes when every hold path through it keeps the margin at both corners without its delay. The delay
 # counts from its input to the latest load of its output, so the wire that goes with it is counted too.
 # Merged nets carry no parasitics until they are routed again, which reads hold early and setup late.
+# ECO_REMOVE_HOLD_BUFFERS = 0 skips the step.
 set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
 set removed 0
-for {set round 1} {$round <= 20} {incr round} {
+set removal_rounds [expr {$::env(ECO_REMOVE_HOLD_BUFFERS) ? 20 : 0}]
+for {set round 1} {$round <= $removal_rounds} {incr round} {
   sta::find_requireds
   set choice [dict create]
   foreach inst [$block getInsts] {
@@ -271,10 +273,11 @@ for {set round 1} {$round <= 20} {incr round} {
   }
 }
 puts "hold buffers removed: $removed"
-report_lane after
+report_block after
 
 # SETUP BY THRESHOLD VOLTAGE
-# A cell on a failing setup path takes the next faster flavour of the same size (RVT to LVT, LVT to SLVT).
+# A cell on a path with less than ECO_SETUP_MARGIN of setup slack takes the next faster flavour of the same
+# size (RVT to LVT, LVT to SLVT).
 # The flavours share footprint and pins, so no wire changes. Clock cells, flip-flops, hold buffers and
 # macros keep theirs. Paths from scan_en are left out: the flow's SDC leaves it free for hold repair, while
 # functional timing holds it at 0 and shift runs at 10 ns.
@@ -291,7 +294,7 @@ proc faster_master {name} {
 set swapped_total 0
 for {set round 1} {$round <= 8} {incr round} {
   set paths {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 400 -endpoint_path_count 1] {
     if {[get_full_name [get_property $path startpoint]] ne "scan_en"} {
       lappend paths $path
     }
@@ -307,7 +310,7 @@ for {set round 1} {$round <= 8} {incr round} {
       if {$cell eq ""} {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
         continue
       }
@@ -338,30 +341,232 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 puts "cells swapped to a faster flavour: $swapped_total"
-report_lane swapped
+report_block swapped
+
+# SLEW
+# A driver over the slew limit takes the faster flavour of its size, and then the next larger size of the same
+# cell. A larger cell is legalised with the new ones below and its nets are routed again.
+proc slew_drivers {} {
+  global block
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin is_top_level_port]} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    }
+    if {$pin ne ""} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        lappend drivers $inst
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc larger_master {name} {
+  if {![regexp {^(.+x)([0-9]+)(f?_ASAP7_75t_[A-Z]+)$} $name -> stem size tail]} {
+    return NULL
+  }
+  for {set larger [expr {$size + 1}]} {$larger <= 24} {incr larger} {
+    set master [[ord::get_db] findMaster $stem$larger$tail]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+
+set resized {}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers [slew_drivers]
+  set changed 0
+  foreach inst $drivers {
+    set name [[$inst getMaster] getName]
+    set master [faster_master $name]
+    if {$master eq "NULL"} {
+      set master [larger_master $name]
+      if {$master ne "NULL"} {
+        lappend resized $inst
+      }
+    }
+    if {$master ne "NULL"} {
+      puts "slew: [$inst getName] $name to [$master getName]"
+      $inst swapMaster $master
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "drivers over the slew limit: [llength [slew_drivers]]"
 
 # HOLD REPAIR
-# Paths still short of hold at either corner get delay cells. Only the new cells are legalised, so the
-# routed cells stay where they are.
+# Each path still short of hold gets a delay cell in front of the last pin on it whose setup slack takes the
+# cell's delay at SS and the margin, so the delay reaches no endpoint that has no room for it, and short paths
+# that meet late share one cell. The resizer's own hold repair put HB4 cells on stream input stems, ahead of
+# the input buffer's fanout to both beat registers, and failed setup through the other branch. Only the new
+# cells are legalised, so the routed cells stay where they are.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-# A fix here needs a few ps, and an HB4xp67 took 146 ps at SS on a stream input, so only the two smallest
-# delay cells are free. New nets get placement estimates and the rest keep the extraction, so that the setup
-# bound of the repair sees the added cells' real load.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source/6_final.spef
+
+# New nets get placement estimates and the rest keep the extraction.
+proc refresh_parasitics {} {
+  global source
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source/6_final.spef
+  }
 }
-set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -verbose
-set_dont_use $delay_cells
+
+proc sta_slack {pin side} {
+  set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+  if {$slack eq "INF" || $slack eq ""} {
+    return 1.0
+  }
+  return [expr {$slack * 1e-12}]
+}
+
+# Delay cells from the shortest, with their delay in ps at FF (the least of rise and fall) and at SS (the
+# greatest), read off the Liberty tables at 10 ps of input slew and 0.72 fF of load.
+set delay_cells {HB1xp67_ASAP7_75t_R 14 31 HB2xp67_ASAP7_75t_R 21 51 HB3xp67_ASAP7_75t_R 29 74 HB4xp67_ASAP7_75t_R 37 100}
+proc delay_cell_for {shortfall} {
+  global delay_cells
+  foreach {cell fast slow} $delay_cells {
+    if {$shortfall <= $fast} {
+      return [list $cell $slow]
+    }
+  }
+  return [list $cell $slow]
+}
+proc shorter_cell {name} {
+  global delay_cells
+  set index [lsearch -exact $delay_cells $name]
+  return [expr {$index > 0 ? [lindex $delay_cells [expr {$index - 3}]] : ""}]
+}
+
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+set blocked [dict create]
+set inserted {}
+set unfixed {}
+for {set round 1} {$round <= 8} {incr round} {
+  refresh_parasitics
+
+  # A cell that leaves its pin short of setup takes the next shorter delay, and the shortest comes out.
+  set undone 0
+  foreach name $inserted {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [sta::find_pin $name/Y]
+    if {[sta_slack $output max] >= $setup_margin} {
+      continue
+    }
+    set shorter [shorter_cell [[$inst getMaster] getName]]
+    if {$shorter ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $shorter]
+    } else {
+      set load [lindex [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] 0]
+      dict set blocked [get_full_name $load] 1
+      rsz::remove_buffers_cmd [list [sta::find_instance $name]]
+    }
+    incr undone
+  }
+  if {$undone} {
+    refresh_parasitics
+  }
+
+  # Path ends don't outlive a netlist change, so every path is read before the first cell goes in.
+  set shortfalls {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 5000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port] || [get_property $pin is_clock]} {
+        continue
+      }
+      # Macro pins are left out, since a cell at an SRAM's pin channel can't be given guides that reach it.
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$net ne "NULL" && ![is_fixed_net $net] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $pin
+      }
+    }
+    lappend shortfalls [list [get_property $path endpoint] $pins]
+  }
+  set unfixed {}
+  set used [dict create]
+  set count 0
+  foreach shortfall_entry $shortfalls {
+    lassign $shortfall_entry endpoint pins
+    # A cell put in for an earlier endpoint may already have mended this one.
+    set shortfall [expr {($hold_margin - [sta_slack $endpoint min]) * 1e12}]
+    if {$shortfall <= 0} {
+      continue
+    }
+    lassign [delay_cell_for $shortfall] cell slow_delay
+    set needed [expr {$setup_margin + $slow_delay * 1e-12}]
+    set best ""
+    foreach pin $pins {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $blocked $pin_name] || [dict exists $used $pin_name]} {
+        continue
+      }
+      if {[sta_slack $pin max] >= $needed} {
+        set best $pin
+      }
+    }
+    if {$best eq ""} {
+      lappend unfixed [get_full_name $endpoint]
+      continue
+    }
+    dict set used [get_full_name $best] 1
+    if {[llength $shortfalls] <= 10} {
+      puts [format "hold: %s short by %.1f ps, delay cell ahead of %s" [get_full_name $endpoint] $shortfall \
+        [get_full_name $best]]
+    }
+    lassign [[sta::sta_to_db_pin $best] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells $cell] 0] -net [get_nets -of_objects $best] \
+      -load_pins $best -buffer_name hold_branch -net_name hold_branch_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+  }
+  set inserted [lmap inst [$block getInsts] {
+    expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]}
+  }]
+  puts [format "hold round %d: %d paths short, %d delay cells added, %d shortened or removed, %d with no room" \
+    $round [llength $shortfalls] $count $undone [llength $unfixed]]
+  if {!$count && !$undone} {
+    break
+  }
+}
+refresh_parasitics
+foreach endpoint $unfixed {
+  puts "hold left short at $endpoint, no pin with setup room"
+}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  puts [format "hold short after repair: %s %.1f ps" [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  if {![dict exists $before [$inst getName]] || $inst in $resized} {
     lappend added $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -407,10 +612,39 @@ foreach inst $added {
   }
 }
 puts "delay cells added: [llength $added]"
-report_lane repaired
+report_block repaired
 
 # REROUTE
-# A net that was merged into another is gone. The rest lose their wires and are routed again.
+# A net that was merged into another is gone. The rest lose their wires and are routed again. On the top, the
+# router stopped on a pin beside a new cell that it could no longer reach (DRT-1231), so with
+# ECO_REROUTE_NEIGHBOURS = 1 the signal nets of every cell within a site row of a new or resized cell are
+# routed again too.
+if {$::env(ECO_REROUTE_NEIGHBOURS)} {
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set neighbours 0
+  foreach inst $added {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 4 * $row}]
+    set x1 [expr {[$box xMax] + 4 * $row}]
+    set y0 [expr {[$box yMin] - $row}]
+    set y1 [expr {[$box yMax] + $row}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1
+          || [[$other getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getGuides]]} {
+          lappend touched [$net getName]
+          incr neighbours
+        }
+      }
+    }
+  }
+  puts "pins beside new cells: $neighbours"
+}
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
@@ -423,10 +657,10 @@ foreach name [lsort -unique $touched] {
 }
 puts "nets to route again: $rerouted"
 
-# LANE_ECO_ROUTE_ITERATIONS stops detailed routing after that many passes.
+# ECO_ROUTE_ITERATIONS stops detailed routing after that many passes.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(LANE_ECO_ROUTE_ITERATIONS)] && $::env(LANE_ECO_ROUTE_ITERATIONS) ne ""} {
-  lappend route_args -droute_end_iter $::env(LANE_ECO_ROUTE_ITERATIONS)
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
 detailed_route {*}$route_args
 
