@@ -2,7 +2,7 @@ Hold ECO on the routed lane
 ===========================
 
 The finished lane of ``arf_lane_route_4`` goes through
-flow/scripts/lane_hold_eco.tcl in the flow variant ``eco``. The stage reads
+flow/scripts/lane_hold_eco.tcl (now timing_eco.tcl) in the flow variant ``eco``. The stage reads
 the flow's extraction at both corners and the lane's flow SDC, then:
 
 * takes out hold buffers that keep the 12 ps margin at SS and FF without

@@ -97,11 +97,35 @@ The slow-corner setup of -19.5 ps in these lines is the free ``scan_en``.
      - -0.36 ps, 1 endpoint
      - 5.64%
      - 167
-   * - ``arf_lane_eco_6``
-     - see below
-     - see below
+   * - ``arf_lane_eco_6`` (``arf_lane_signoff_6``)
+     - +10.7 ps
+     - +5.3 ps
      - 5.63%
      - 166
+
+``arf_lane_eco_6`` routed in four passes (the last with 0 markers) and became
+the lane's ``eco`` variant, from which the views were written again, one corner
+a session. Its full sign-off run (``arf_lane_signoff_6``, five threads, 30
+minutes, figures recorded in runs/signoff.csv) ends::
+
+    PASS  slack        36 of 36 items passed, 728 s
+    PASS  drc          3 of 3 items passed, 1547 s
+    PASS  mutants      2 of 2 items passed, 1792 s
+    SIGNOFF PASS arf_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make check-lane-routed scan-lane`` on the same database::
+
+    PASS  insertion                       291.6 ps at u_signature.sig_class[3]$_DFF_P_/CLK, lane budget 300
+    PASS  skew                            61.4 ps, from 230.3 at u_source_table/g_bank[0].u_sram/u_macro/clk to 291.6 at u_signature.sig_class[3]$_DFF_P_/CLK, lane budget 65
+    PASS  hold buffers                    5.63% of cell area (2317 cells, 229.4 of 4077.1 um2), target under 10%
+    PASS  slvt cells                      0.56% of cells (178 of 31662), target at most 28%
+    PASS  scan shift arf_lane: 4 of 4 chains
+
+The run that made ``arf_lane_eco_6`` read a copy of the stage taken before
+two later additions for the top, cell padding and the rerouting of
+neighbouring nets. The lane sets both off (``ECO_CELL_PADDING = 0``,
+``ECO_REROUTE_NEIGHBOURS = 0``), so the committed stage does the same work on
+the lane.
 
 Not checked here
 ----------------

@@ -1,18 +1,18 @@
 name,figure,value
 arf_lane,bench_lane_mpps,600.02
 arf_lane,bench_verdict_latency_cycles,9
-arf_lane,cell_area_um2,4071.77
+arf_lane,cell_area_um2,4077.09
 arf_lane,core_area_um2,11955.6
 arf_lane,die_area_um2,12062
 arf_lane,excepted_endpoints,0
 arf_lane,exceptions,2
-arf_lane,hold_slack_ns,-0.005809
+arf_lane,hold_slack_ns,0.005285
 arf_lane,period_ns,0.8333
-arf_lane,power_mw,42.1749
-arf_lane,setup_slack_ns,-0.011603
+arf_lane,power_mw,42.1738
+arf_lane,setup_slack_ns,0.010662
 arf_lane,synth_cells,29053
 arf_lane,timed_endpoints,15442
-arf_lane,wire_length_um,197698
+arf_lane,wire_length_um,197732
 arf_top,bench_lane_mpps,600.02
 arf_top,bench_verdict_latency_cycles,9
 arf_top,cell_area_um2,2720.21

@@ -573,6 +573,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# On the top, a delay cell legalised against a map entry's flop left its scan input without a pin access
+# point (DRT-1231), so ECO_CELL_PADDING keeps that many free sites beside each new or resized cell.
+if {$::env(ECO_CELL_PADDING) > 0 && [llength $added]} {
+  set_placement_padding -instances [lmap inst $added { sta::find_instance [$inst getName] }] \
+    -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
