@@ -203,9 +203,11 @@ that covers it and whether the fault is still open.
        timing of the routed levels.
      - lane sign-off run (slack, routing, drc, lvs),
        ``make check-lane-routed`` (hold buffers); runs ``arf_lane_route_4``
-       and ``arf_lane_eco_2`` to ``arf_lane_eco_4``
-     - open: routing, DRC, LVS and hold cells (5.50%) pass; 3 stream setup
-       endpoints at -11.6 ps and 2 map_active hold endpoints at -5.8 ps
+       and ``arf_lane_eco_2`` to ``arf_lane_eco_6``
+     - closed: ``arf_lane_signoff_6`` is SIGNOFF PASS (setup +10.7 ps, hold
+       +5.3 ps), hold cells 5.63%. The last misses came from the ECO's own
+       hold repair, which put delay on stream stems shared by two branches,
+       and now go ahead of the last pin with setup room
    * - R-2
      - In shift mode one scan clock drives both clock pins. At SS it arrives
        at 91 ps on the ``hclk`` tree and at 426 ps on the core tree, so the

@@ -462,7 +462,9 @@ set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
 set blocked [dict create]
 set inserted {}
 set unfixed {}
-for {set round 1} {$round <= 8} {incr round} {
+# ECO_HOLD_REPAIR = 0 skips the step.
+set hold_rounds [expr {$::env(ECO_HOLD_REPAIR) ? 8 : 0}]
+for {set round 1} {$round <= $hold_rounds} {incr round} {
   refresh_parasitics
 
   # A cell that leaves its pin short of setup takes the next shorter delay, and the shortest comes out.
@@ -668,7 +670,9 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
   lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
-detailed_route {*}$route_args
+if {$rerouted} {
+  detailed_route {*}$route_args
+}
 
 # FILL AND SUPPLY PINS
 filler_placement $::env(FILL_CELLS)
