@@ -218,9 +218,10 @@ that covers it and whether the fault is still open.
        flow times the crossings, the scan ports and the core reset as shift
        does, so that its hold repair covers them.
      - top sign-off run (slack, shift mode), ``make flat-timing`` (shift);
-       run ``arf_top_trial_1``
-     - open: the trial's crossings pass, two scan inputs stayed at -62 ps at
-       global route, and their fix awaits a routed top
+       runs ``arf_top_trial_1``, ``arf_top_signoff_2`` and
+       ``arf_top_signoff_3``
+     - closed for the crossings and ports: shift mode misses only the same
+       scan links as func mode (R-8)
    * - R-3
      - The top has -26.7 ps of setup slack at SS on 22 endpoints, from the
        map's alarm registers to the enables of the map's group clock gates.
@@ -228,8 +229,11 @@ that covers it and whether the fault is still open.
      - The cause is clock skew: the alarm registers sat on the free branch,
        200 ps after the gates. The tree hook moves the registers that launch
        into the map onto the gates' clock and caps their advance.
-     - top sign-off run (slack, func mode); run ``arf_top_trial_1``
-     - open: +6.5 ps at global route, not yet routed
+     - top sign-off run (slack, func mode); runs ``arf_top_trial_1``,
+       ``arf_top_signoff_2`` and ``arf_top_eco_1``
+     - closed: the routed top missed by 51.9 ps from one alarm register left
+       on the free branch. The top's timing ECO swaps 103 cells on those
+       paths to LVT, and ``arf_top_signoff_3`` passes setup
    * - R-4
      - 61 spine pins are over the 320 ps slew limit at SS, the worst at
        361.5 ps, and ``scan_in[16]`` to ``scan_in[18]`` drive their chains
@@ -238,8 +242,10 @@ that covers it and whether the fault is still open.
      - The scan stitch now adds a buffer at each of these ports, from the
        top's next placement. The slews were map valid bits driving four
        lanes' pins, and repairs now aim 40% under the limit.
-     - top sign-off run (electrical); run ``arf_top_trial_1``
-     - open: port buffers present; slews pass at global route only
+     - top sign-off run (electrical); runs ``arf_top_trial_1`` and
+       ``arf_top_eco_1``
+     - closed: the routed top left one map net at 350 ps, whose INVx3 the
+       ECO swaps to LVT, and ``arf_top_signoff_3`` passes electrical
    * - R-5
      - The H-tree nets also run 42.6 um on M4 and 141.9 um on M5, where the
        H-tree must stay on M6 and M7.
@@ -257,9 +263,12 @@ that covers it and whether the fault is still open.
      - serious
      - The top is placed and routed again on the current lane's views, and
        merged with the GDS of that same lane.
-     - ``make signoff`` from a clean checkout; run ``arf_top_route_4``
-     - open: the top was rebuilt from synthesis on the current lane and
-       routed clean; its sign-off run is still to be made
+     - ``make signoff`` from a clean checkout; runs ``arf_top_route_4``
+       and ``arf_top_signoff_3``
+     - closed for the databases: the top was rebuilt from synthesis on the
+       lane views, its GDS merged with the signed-off lane, and signed off on
+       that lane's views. The views of ``arf_lane_eco_6`` came after the
+       top's route, and a clean ``make signoff`` has not been run
    * - R-7
      - Flat timing across both levels gives -29.0 ps of setup slack at SS
        in func and -293 ps of hold slack in shift.
@@ -267,5 +276,21 @@ that covers it and whether the fault is still open.
      - The shift hold is the case of R-2 and takes its fix. The func setup
        is the stream's, which the lane's ECO and the top's spine balance on
        routed clock estimates address.
-     - ``make flat-timing``
+     - ``make flat-timing``; runs ``flat_timing_2`` and ``flat_timing_3``
+     - open: the shift hold of R-2 is gone. ``flat_timing_3`` misses setup
+       by 23.7 ps at SS on the map valid bits into lane 3's lookup register,
+       a path that both levels' own runs pass, and hold by 19.4 ps on the
+       scan links of R-8
+   * - R-8
+     - The routed top misses hold by 19.4 ps at SS and 14.5 ps at FF on
+       scan links from map entries into ``u_regs.map_clear`` and its
+       neighbours, in both modes.
+     - serious
+     - Delay cells from the top's timing ECO ahead of the scan inputs. In
+       three runs the detailed router then stopped on a map entry's scan
+       input without an access point (DRT-1231), with the neighbours' nets
+       rerouted and the new cells padded, so the ECO now swaps threshold
+       flavours only.
+     - top sign-off run (slack); runs ``arf_top_eco_1`` and
+       ``arf_top_signoff_3``
      - open

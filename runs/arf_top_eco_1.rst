@@ -48,3 +48,56 @@ of its path with setup room. From the stage's log::
 
 Only 32 nets lost their wires, but the detailed router's first pass visits
 the whole top.
+
+Three runs with delay cells
+---------------------------
+
+Each of the three runs below stopped in the detailed router on the same pin,
+a map entry's scan input next to one of the new delay cells::
+
+    [ERROR DRT-1231] Pin u_spine.u_map.g_group\[0\].g_entry\[6\].valid$_SDFFE_PN0P_/SI does not have access point
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - nets routed again
+     - markers before the stop
+   * - 1 (3 threads)
+     - delay cells placed at the load's origin, pin with most setup room
+     - 32
+     - 138, 120, 112 in passes 0 to 2
+   * - 2 (8 threads)
+     - cells at the load pin, last pin with room, nets of every cell within
+       a row of a new cell routed again
+     - 370
+     - 1,327, 157
+   * - 3 (8 threads)
+     - as 2, with one free site either side of each new cell
+     - 368
+     - 1,282, 149
+
+The cause is not found. Routing the neighbouring nets again and padding the
+new cells did not give the pin an access point, and
+a fourth run could not be finished in the time left. The top's ECO now runs
+with its hold repair off (``ECO_HOLD_REPAIR = 0``), so it only swaps threshold
+flavours, which changes no wire, and the scan-link hold stays open in
+signoff/pending with its figure from ``arf_top_signoff_2``.
+
+Adopted run
+-----------
+
+From the stage's log and the flow's final report::
+
+    threshold round 1: 63 failing endpoints, 103 cells swapped, setup 14.1 ps
+    slew: _15523_ INVx3_ASAP7_75t_R to INVx3_ASAP7_75t_L
+    drivers over the slew limit: 0
+    nets to route again: 0
+    worst slack max 14.12
+    tns max 0.00
+
+``make check-top-routed scan-top`` on the ECO'd top (with the lane of
+``arf_lane_eco_6``) met every target again: insertion 475.7 ps, skew 92.2 ps
+at SS and 66.7 ps at FF, taps 0.5 and 0.4 ps apart, hold cells 5.12%, SLVT 0%,
+H-tree on M6 and M7, and 19 of 19 chains flushed.

@@ -11,61 +11,61 @@ mitigation map.
 
 *The routed top (258.336 x 257.04 um) of `arf_top_route_4`: the flow's own routing picture, scaled by
 `make top-route-picture`. The four lanes are the pink blocks, and the spine, the channel and the edge strips carry the
-top's cells and wires.*
+top's cells and wires. The top's timing ECO (`arf_top_eco_1`) swaps threshold flavours only and changes no wire.*
 
 ## Targets and results
 
-Several targets are still missed, so the design is not signed off (see Status below). Figures come from the runs
-named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing figure that involves it rests on
-that view with a 10% derate. Lane figures come from `signoff run` on the lane of `arf_lane_eco_4`
-(`arf_lane_signoff_5`). Top figures come from the rebuilt top of `arf_top_route_4` where named, whose `signoff run` has not
-been made yet, and otherwise from `signoff run` on the earlier top of `arf_top_route_3`.
+The lane is signed off, the top is not (see Status below). Figures come from the runs named, recorded in `runs/`.
+The SRAM has a typical timing view only, so every timing figure that involves it rests on that view with a 10%
+derate. Lane figures come from `signoff run` on the lane of `arf_lane_eco_6` (`arf_lane_signoff_6`), top figures
+from `signoff run` on the top of `arf_top_eco_1` with that lane's views and GDS (`arf_top_signoff_3`), and flat
+figures from `make flat-timing` on both runs' netlists and extraction (`flat_timing_3`). The commit that holds
+these figures is the one that adds `runs/signoff_pass_3.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput per lane | at least 600 Mpps (595 Mpps line rate) | 600.02 Mpps | bench `test=workload` |
 | latency, last beat to verdict | at most 11 cycles | 9 cycles | every bench run |
-| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | -11.6 ps, 3 stream endpoints, TNS -18.0 ps | `arf_lane_signoff_5` |
-| lane hold at FF | 0 ps | -5.8 ps, 2 `map_active` endpoints | `arf_lane_signoff_5` |
-| top setup at SS (lanes as timing views) | 0 ps | -26.7 ps, 22 endpoints (sign-off, old top); -51.9 ps on the map enables in the flow's report of the rebuilt top | `arf_top_signoff_1`, `arf_top_route_4` |
-| top hold in shift mode | 0 ps | -293 ps; trial -62 ps at global route on two scan inputs | `arf_top_signoff_1`, `arf_top_trial_1` |
-| flat setup at SS, both levels | 0 ps | -29.0 ps, TNS -610.5 ps | `flat_timing_2` |
-| flat hold at FF, both levels | 0 ps | func -0.3 ps; shift -204 ps on the bridge synchronisers | `flat_timing_2` |
-| lane cells | about 26,000 (limit 52,000) | 29,053 in synthesis | `arf_lane_signoff_5` |
+| lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | +10.7 ps | `arf_lane_signoff_6` |
+| lane hold at SS and FF | 0 ps | +5.3 ps | `arf_lane_signoff_6` |
+| top setup at SS (lanes as timing views) | 0 ps | met in func and shift | `arf_top_signoff_3` |
+| top hold, func and shift | 0 ps | -19.4 ps at SS, -14.5 ps at FF, on 3 to 6 scan links into `u_regs.map_clear` | `arf_top_signoff_3` |
+| flat setup at SS, both levels | 0 ps | -23.7 ps, TNS -46.5 ps, map valid bits into lane 3's lookup | `flat_timing_3` |
+| flat hold, both levels | 0 ps | -19.4 ps at SS, -14.5 ps at FF, the same scan links as the top's | `flat_timing_3` |
+| lane cells | about 26,000 (limit 52,000) | 29,053 in synthesis | `arf_lane_signoff_6` |
 | top's own cells | about 14,000 (limit 28,000) | 16,033 | `runs/first_synthesis.rst` |
 | lane starting utilisation | 54% | 53.9% | `make check-floorplan` |
 | channel between partitions | at most 12 um | 11.88 um | `arf_top_floorplan_1` |
 | SLVT share | at most 28% of cells | lane 0.56%, top 0% | `make check-lane-routed`, `make check-top-routed` |
-| hold buffers | under 10% of cell area | lane 5.50%, top 5.12% | `make check-lane-routed`, `make check-top-routed` (`arf_top_route_4`) |
-| tap arrivals | within 15 ps | 0.5 ps at SS, 0.4 ps at FF | `make check-top-routed` (`arf_top_route_4`) |
-| insertion delay | at most 590 ps | 475.7 ps at SS; 291.8 ps inside the lane | `make check-top-routed` (`arf_top_route_4`), `make check-lane-routed` |
-| core-domain skew | at most 100 ps | 92.2 ps at SS, 66.7 ps at FF, SRAM pins included; lane alone 61.5 ps | `make check-top-routed` (`arf_top_route_4`), `make check-lane-routed` |
-| H-tree layers | M6 and M7 only | M6 41.5 um, M7 254.3 um, drops to the pins only | `make check-top-routed` (`arf_top_route_4`) |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97%; top 1.12% VDD, 0.85% VSS | `arf_lane_signoff_5`, `arf_top_signoff_1b` |
-| global route overflow | none | lane 0; top two gcells over by one, left to the detailed router | `arf_lane_route_4`, `arf_top_route_4` |
-| detailed route markers | none | lane 0, top 0 | `arf_lane_eco_4`, `arf_top_route_4` |
-| DRC and LVS | clean | lane clean; top two M5 spacing errors | `arf_lane_signoff_5`, `arf_top_signoff_1` |
-| mutants | 26 of 30 and 14 of 20 | lane 93% and 75% | `arf_lane_signoff_5` |
-| coverage | 90% lines and branches | lane 98.7% and 97.9% | `arf_lane_signoff_5` |
+| hold buffers | under 10% of cell area | lane 5.63%, top 5.12% | `make check-lane-routed`, `make check-top-routed` |
+| tap arrivals | within 15 ps | 0.5 ps at SS, 0.4 ps at FF | `make check-top-routed` |
+| insertion delay | at most 590 ps | 475.7 ps at SS; 291.6 ps inside the lane | `make check-top-routed`, `make check-lane-routed` |
+| core-domain skew | at most 100 ps | 92.2 ps at SS, 66.7 ps at FF, SRAM pins included; lane alone 61.4 ps | `make check-top-routed`, `make check-lane-routed` |
+| H-tree layers | M6 and M7 only | M6 41.5 um, M7 254.3 um, drops to the pins only | `make check-top-routed` |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97% VDD, 0.58% VSS; top passes its share | `arf_lane_signoff_6`, `arf_top_signoff_3` |
+| detailed route markers | none | lane 0, top 0 | `arf_lane_eco_6`, `arf_top_route_4` |
+| DRC and LVS | clean | lane and top pass | `arf_lane_signoff_6`, `arf_top_signoff_3` |
+| mutants | 85% of 30 and 70% of 20 | lane 93% and 80%, top 90% and 85% | `arf_lane_signoff_6`, `arf_top_signoff_3` |
+| coverage | 90% lines and branches | lane 98.7% and 97.9% | `arf_lane_signoff_6` |
 | scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the routed netlists | `make scan-lane scan-top` |
 
 ## Status
 
-The design is **not signed off**. The lane's `signoff run` ends SIGNOFF OPEN: 27 checks pass, and only slack stays
-open, on the items in `signoff/pending`. The top's last full run, on the earlier top, was SIGNOFF FAIL. These items
-are open:
+The design is **not signed off**. The lane's `signoff run` ends SIGNOFF PASS with every own script passing. The top's
+ends with only slack open, on the items in `signoff/pending`:
 
-- The lane misses setup by 11.6 ps at SS on three stream inputs whose hold chains keep a cell that the global route's
-  setup repair made an SLVT BUFx4, and hold by 5.8 ps at FF on two `map_active` inputs of the 512-to-1 lookup. Three
-  ECO attempts (`runs/arf_lane_eco_2.rst`) did not close them. The global route step now keeps hold cells as the tree
-  built them, which takes effect at the next full lane run.
-- The top was rebuilt on the current lane (`runs/arf_top_route_4.rst`) and routed clean, and `make check-top-routed`
-  meets every target on it, the H-tree layers included. Its own `signoff run` has not been made. The flow's final
-  report still misses setup by 51.9 ps on the map enables, hold by 19.4 ps on a map entry, and the slew limit by
-  30 ps on one map net, and the two scan inputs' shift hold is unconfirmed.
-- Flat timing across both levels has not been run on the current lane.
+- The top misses hold by 19.4 ps at SS and 14.5 ps at FF on three to six scan links from map entries into
+  `u_regs.map_clear` and its neighbours, in both modes. Three runs of the top's ECO with delay cells for them stopped
+  the detailed router on a map entry's scan input without an access point (DRT-1231), so the top's ECO now swaps
+  threshold flavours only (`runs/arf_top_eco_1.rst`). The same paths are the flat hold misses.
+- Flat timing misses setup by 23.7 ps at SS from the spine's map valid bits into lane 3's lookup register
+  `map_hit[0][0]`. The lane's and the top's own runs both pass this path. The spine's map net to lane 3 is slow
+  (two repair buffers with 110 to 128 ps slews), and inside the lane the lookup's AO32 now drives 12.3 fF toward the
+  delay cell that the lane's ECO put ahead of the last gate.
+- `make signoff` has not been run from a clean checkout. The top was placed and routed on lane views older than
+  those of `arf_lane_eco_6`, which it was then signed off with.
 
-The hand-off views that `make handoff` writes come from the routed databases and are not signed off either.
+The hand-off views that `make handoff` writes come from these databases and are not signed off either.
 
 ## RTL freeze
 
@@ -96,8 +96,8 @@ checks.
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
-| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS, its hold ECO (the database that is signed off), and its LEF abstract and Liberty per corner |
-| `make top-final` | the top to GDS with the lane as a hardened macro |
+| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS, its timing ECO (the database that is signed off), and its LEF abstract and Liberty per corner |
+| `make top-final`, `make top-eco` | the top to GDS with the lane as a hardened macro, and its timing ECO (the database that is signed off) |
 | `make top-merge`, `make top-refinish` | the top's GDS merge again, or its finishing steps and merge, after a lane route |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts |
 | `make checks` | floorplan, clock-tree and routed-layout targets of both levels |
