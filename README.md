@@ -42,17 +42,18 @@ these figures is the one that adds `runs/signoff_pass_3.rst`.
 | insertion delay | at most 590 ps | 475.7 ps at SS; 291.6 ps inside the lane | `make check-top-routed`, `make check-lane-routed` |
 | core-domain skew | at most 100 ps | 92.2 ps at SS, 66.7 ps at FF, SRAM pins included; lane alone 61.4 ps | `make check-top-routed`, `make check-lane-routed` |
 | H-tree layers | M6 and M7 only | M6 41.5 um, M7 254.3 um, drops to the pins only | `make check-top-routed` |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97% VDD, 0.58% VSS; top passes its share | `arf_lane_signoff_6`, `arf_top_signoff_3` |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97% VDD, 0.58% VSS; top 1.09% VDD, 0.82% VSS | `arf_lane_signoff_6`, `arf_top_signoff_3` |
 | detailed route markers | none | lane 0, top 0 | `arf_lane_eco_6`, `arf_top_route_4` |
 | DRC and LVS | clean | lane and top pass | `arf_lane_signoff_6`, `arf_top_signoff_3` |
 | mutants | 85% of 30 and 70% of 20 | lane 93% and 80%, top 90% and 85% | `arf_lane_signoff_6`, `arf_top_signoff_3` |
-| coverage | 90% lines and branches | lane 98.7% and 97.9% | `arf_lane_signoff_6` |
+| coverage | 90% lines and branches | lane 98.7% and 97.9%, top 99.5% and 98.6% | `arf_lane_signoff_6`, `arf_top_signoff_3` |
 | scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the routed netlists | `make scan-lane scan-top` |
 
 ## Status
 
-The design is **not signed off**. The lane's `signoff run` ends SIGNOFF PASS with every own script passing. The top's
-ends with only slack open, on the items in `signoff/pending`:
+The design is **not signed off**. The lane's `signoff run` ends SIGNOFF PASS, and its own scripts pass. The top's ends SIGNOFF
+OPEN with 28 checks passed and only slack open, and its own scripts pass but flat timing. The open items are in
+`signoff/pending`:
 
 - The top misses hold by 19.4 ps at SS and 14.5 ps at FF on three to six scan links from map entries into
   `u_regs.map_clear` and its neighbours, in both modes. Three runs of the top's ECO with delay cells for them stopped
