@@ -38,10 +38,11 @@ arf_lane_eco_3,arf_lane,eco,1d9620b with the stream minimum at -15 ps,-19.5,-412
 arf_lane_signoff_4,arf_lane,signoff,1d9620b (database of arf_lane_eco_3),-10.7,-17.0,-5.8,,0,4072.1,SIGNOFF FAIL only on record (figures moved from the recorded ones); open slack: 3 stream setup and 2 map_active hold endpoints; DRC LVS routing clocks pass
 arf_lane_eco_4,arf_lane,eco,HB1 and HB2 delay cells with placement estimates on new nets (adopted),-19.5,-412.6,-5.1,,0,4071.8,672 hold cells out and 45 delay cells in (5.50%); four reroute passes; flow extraction and flow SDC (scan_en free)
 arf_lane_signoff_5,arf_lane,signoff,database of arf_lane_eco_4,-11.6,-18.0,-5.8,,0,4071.8,SIGNOFF OPEN: 27 checks pass; slack open on 3 stream setup and 2 map_active hold endpoints; IR 0.97%; figures recorded in runs/signoff.csv
-arf_top_route_4,arf_top,route,ac34415 on the views of arf_lane_eco_3 and eco_4 (own global route script),-51.9,-346.6,-19.4,2,0,2795.4,five passes on seven threads in 59 min; flow final report; check-top-routed meets every target (insertion 475.7 ps, skew 92.2 ps, taps 0.5 ps, hold cells 5.12%, H-tree on M6 and M7)
+arf_top_route_4,arf_top,route,ac34415 on the views of arf_lane_eco_3 and eco_4 (own global route script),-51.9,-346.6,-19.4,2,0,2795.4,"five passes on seven threads in 59 min; flow final report; check-top-routed meets every target (insertion 475.7 ps, skew 92.2 ps, taps 0.5 ps, hold cells 5.12%, H-tree on M6 and M7)"
 arf_lane_eco_5,arf_lane,eco,delay cells ahead of the pin with the most setup room (trial),-19.5,-410.7,-0.9,,0,4077.6,672 hold cells out and 167 delay cells in (5.64%); sign-off slack only: setup +9.7 ps and hold -0.36 ps at FF on map_hit[0][0]
 arf_lane_eco_6,arf_lane,eco,delay cells ahead of the last pin with setup room (adopted),-19.5,-410.7,6.0,,0,4077.1,672 hold cells out and 166 delay cells in (5.63%); four reroute passes to 0 markers; flow SDC (scan_en free)
 arf_lane_signoff_6,arf_lane,signoff,database of arf_lane_eco_6,10.7,0.0,5.3,,0,4077.1,SIGNOFF PASS: 28 checks pass; figures recorded in runs/signoff.csv; check-lane-routed and scan-lane pass
+arf_top_signoff_2,arf_top,signoff,database of arf_top_route_4 with the views of arf_lane_eco_4,-51.9,-346.6,-19.4,,0,2795.4,SIGNOFF FAIL: 24 checks pass; setup on the map enables; hold on scan links; one slew at 350.3 ps; routing and drc pass with stale pending rows
 arf_top_eco_1,arf_top,eco,threshold swaps only (hold repair off after three DRT-1231 stops),14.1,0.0,-19.4,,0,2795.4,103 cells to LVT and one INVx3 to LVT; no wire changed; check-top-routed and scan-top pass
 arf_top_signoff_3,arf_top,signoff,database of arf_top_eco_1 with the views and GDS of arf_lane_eco_6,14.1,0.0,-19.4,,0,2795.4,SIGNOFF OPEN: 28 checks pass; hold open on 3 to 6 scan links at SS and FF in both modes; figures recorded in runs/signoff.csv
 flat_timing_3,both,flat,arf_lane_signoff_6 and arf_top_signoff_3,-23.7,-46.5,-19.4,,,,setup miss on one map link into lane 3; hold misses are the top's scan links; stream bridge and shift crossings pass
