@@ -8,9 +8,10 @@ column that holds the AHB-Lite slave, the epoch timer and the mitigation map.
 The chip sees the ports given in the interface specification, a 1.2 GHz core
 clock, a 500 MHz fabric clock and a power grid that ends in M9 straps.
 
-The block is not signed off yet. Its open items are the closure findings R-1
-to R-7 in the design review. Sizes below come from the frozen floorplan, and
-measured figures name the run that gave them, on the latest routed databases.
+The block is not signed off yet. The lane is signed off (``arf_lane_signoff_6``),
+and the top's open items are the closure findings R-7 and R-8 in the design
+review. Sizes below come from the frozen floorplan, and measured figures name
+the run that gave them, on the latest routed databases.
 
 Outline and pins
 ----------------
@@ -178,24 +179,24 @@ tap to any register or SRAM, which leaves 40 ps.
      - ``arf_top_route_3``, clock tree stage
    * - tap to the latest register
      - 300 ps
-     - 295.0 ps, routed lane alone
-     - ``arf_lane_signoff_2``, ``make check-lane-routed``
+     - 291.6 ps, routed lane alone
+     - ``arf_lane_eco_6``, ``make check-lane-routed``
    * - pin to the latest register
      - 590 ps
-     - 470.6 ps, routed, both levels
-     - ``arf_top_signoff_1``, ``make check-top-routed``
+     - 475.7 ps, routed, both levels
+     - ``arf_top_eco_1``, ``make check-top-routed``
    * - spread of the four taps
      - 15 ps
-     - 1.7 ps at SS and at FF
-     - ``arf_top_signoff_1``, ``make check-top-routed``
+     - 0.5 ps at SS, 0.4 ps at FF
+     - ``arf_top_eco_1``, ``make check-top-routed``
    * - skew across the core domain
      - 100 ps
-     - 66.8 ps at SS, 63.1 ps at FF
-     - ``arf_top_signoff_1``, ``make check-top-routed``
+     - 92.2 ps at SS, 66.7 ps at FF
+     - ``arf_top_eco_1``, ``make check-top-routed``
    * - spread in one lane, SRAM pins included
      - 65 ps
-     - 63.7 ps at SS, 49.2 ps at FF
-     - ``arf_lane_signoff_2``, ``make check-lane-routed``
+     - 61.4 ps at SS, 47.6 ps at FF
+     - ``arf_lane_eco_6``, ``make check-lane-routed``
 
 The skew figures include the 24 SRAM clock pins, which are clocked about 30 ps
 ahead of their registers. The 100 ps is split as 30 ps of SRAM advance, 15 ps
@@ -333,13 +334,13 @@ the path from a feed point to a cell, so the limit is shared out.
 =====================================  =====  ==================  ==================  ======================
 path                                   share  VDD                 VSS                 run
 =====================================  =====  ==================  ==================  ======================
-feed points to lane pins and spine     2%     1.12% (7.87 mV)     0.85% (5.96 mV)     ``arf_top_signoff_1b``
-lane pins to cells and SRAMs           1%     0.91%               0.49%               ``arf_lane_signoff_2``
-sum                                    3%     2.03%               1.34%
+feed points to lane pins and spine     2%     1.09% (7.62 mV)     0.82% (5.77 mV)     ``arf_top_signoff_3``
+lane pins to cells and SRAMs           1%     0.97% (6.79 mV)     0.58% (4.03 mV)     ``arf_lane_signoff_6``
+sum                                    3%     2.06%               1.40%
 =====================================  =====  ==================  ==================  ======================
 
-The top's analysis counts each lane at the 43.54 mW of the lane's own
-sign-off run, 177 mW in all. Both levels count each SRAM at 2.5 mW.
+The top's analysis counts each lane at the 42.17 mW of the lane's own
+sign-off run, 171.7 mW in all. Both levels count each SRAM at 2.5 mW.
 
 Resets
 ------
