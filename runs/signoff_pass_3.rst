@@ -68,5 +68,16 @@ The project's own scripts on the same databases: ``make check-lane-routed
 check-top-routed scan-lane scan-top`` pass every item, and ``make
 flat-timing`` fails on two classes (``runs/flat_timing_3.rst``).
 
+``make handoff`` then wrote both levels' views from these two runs (GDS, LEF,
+Liberty of the lane at SS, TT and FF and of the top at SS and FF, both
+netlists, SPEF at each corner and the SDC of each mode) into build/handoff in
+about 12 minutes. Its manifest ends::
+
+    sign-off arf_lane: PASS (build/signoff/arf_lane/report.json)
+    sign-off arf_top: OPEN (build/signoff/arf_top/report.json)
+
+The three corners' SPEF of each level are the same file, since one set of RC
+rules serves every corner, as sign-off's corners check notes.
+
 Not run: ``make signoff`` from a clean checkout, and ``signoff run
 --release``, which fails on any open item.
