@@ -66,7 +66,8 @@ OPEN with 28 checks passed and only slack open, and its own scripts pass but fla
 - `make signoff` has not been run from a clean checkout. The top was placed and routed on lane views older than
   those of `arf_lane_eco_6`, which it was then signed off with.
 
-The hand-off views that `make handoff` writes come from these databases and are not signed off either.
+`make handoff` wrote both levels' views from these databases and sign-off runs (`runs/signoff_pass_3.rst`). The
+lane's are signed off and the top's are not. No release has been declared.
 
 ## RTL freeze
 
