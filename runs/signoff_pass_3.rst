@@ -79,5 +79,11 @@ about 12 minutes. Its manifest ends::
 The three corners' SPEF of each level are the same file, since one set of RC
 rules serves every corner, as sign-off's corners check notes.
 
-Not run: ``make signoff`` from a clean checkout, and ``signoff run
---release``, which fails on any open item.
+``signoff run --release`` on the lane, on the same database and checkout (four
+jobs, 34 minutes, no record written), compares the recorded figures too::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS arf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: ``make signoff`` from a clean checkout, and ``signoff run --release``
+on the top, which fails on any open item.
