@@ -34,35 +34,42 @@ clean:
 	rm -rf build/*
 
 # FULL SIGN-OFF
-# The lane is built to GDS and its views first. Its sign-off run then goes on beside the top's flow, and the
-# project's own scripts read both levels' sign-off netlists and parasitics. Every step runs even when one before
-# it failed, each leaves its verdict in build/signoff/status, and the target fails if any step did.
+# The lane is built to GDS and its views first, on 8 threads. Its sign-off run (4 jobs) then goes on beside the
+# top's flow (11 threads). The top's sign-off run (8 jobs) goes on beside the routed-layout checks and both scan
+# flushes, and flat timing reads both levels' sign-off netlists and parasitics last. Every step runs even when
+# one before it failed, each leaves its verdict and wall time in build/signoff/status, and the target fails if
+# any step did.
 SIGNOFF_STATUS = build/signoff/status
 
 # With SIGNOFF_FLAGS=--record each level's run writes its main figures to runs/signoff.csv, which the record
 # check of later runs compares against.
 SIGNOFF_FLAGS ?=
-signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1)" && \
-	if ( $(2) ) > build/signoff/$(1).log 2>&1; then echo PASS > $(SIGNOFF_STATUS)/$(1); \
-	else echo FAIL > $(SIGNOFF_STATUS)/$(1); fi; echo "$$(cat $(SIGNOFF_STATUS)/$(1))  $(1)"
+signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1) $$(date +%T)" && start=$$(date +%s) && \
+	if ( $(2) ) > build/signoff/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $$(( $$(date +%s) - start ))" > $(SIGNOFF_STATUS)/$(1); \
+	echo "$$verdict  $(1)  $$(( $$(date +%s) - start )) s"
 SIGNOFF_STEPS = lane-views lane-signoff top-eco top-signoff checks scan-lane scan-top flat-timing
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 
 signoff:
-	@rm -rf $(SIGNOFF_STATUS)
-	@$(call signoff_step,lane-views,$(MAKE) --no-print-directory -j1 lane-views)
-	@$(call signoff_step,lane-signoff,$(MAKE) --no-print-directory -j1 lane-signoff) & \
-	$(call signoff_step,top-eco,$(MAKE) --no-print-directory -j1 top-eco); \
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); date +%s > $(SIGNOFF_STATUS)/started
+	@$(call signoff_step,lane-views,$(SIGNOFF_MAKE) lane-views)
+	@$(call signoff_step,lane-signoff,$(SIGNOFF_MAKE) lane-signoff) & \
+	$(call signoff_step,top-eco,$(SIGNOFF_MAKE) top-eco); \
 	wait
-	@$(call signoff_step,top-signoff,$(MAKE) --no-print-directory -j1 top-signoff)
-	@$(call signoff_step,checks,$(MAKE) --no-print-directory -j1 check-lane-routed check-top-routed)
-	@$(call signoff_step,scan-lane,$(MAKE) --no-print-directory -j1 scan-lane)
-	@$(call signoff_step,scan-top,$(MAKE) --no-print-directory -j1 scan-top)
-	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory -j1 flat-timing)
+	@$(call signoff_step,top-signoff,$(SIGNOFF_MAKE) top-signoff TOP_SIGNOFF_JOBS=8) & \
+	( $(call signoff_step,checks,$(SIGNOFF_MAKE) check-lane-routed check-top-routed); \
+	$(call signoff_step,scan-lane,$(SIGNOFF_MAKE) scan-lane); \
+	$(call signoff_step,scan-top,$(SIGNOFF_MAKE) scan-top) ); \
+	wait
+	@$(call signoff_step,flat-timing,$(SIGNOFF_MAKE) flat-timing)
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
-		verdict=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo MISSING); \
-		printf '%-8s %s\n' $$verdict $$step; \
+		if [ -f $(SIGNOFF_STATUS)/$$step ]; then read verdict seconds < $(SIGNOFF_STATUS)/$$step; \
+		else verdict=MISSING; seconds=-; fi; \
+		printf '%-8s %-14s %6s s\n' $$verdict $$step $$seconds; \
 		[ $$verdict = PASS ] || failed=1; \
 	done; \
+	echo "wall time $$(( $$(date +%s) - $$(cat $(SIGNOFF_STATUS)/started) )) s"; \
 	grep -h '^SIGNOFF ' build/signoff/lane-signoff.log build/signoff/top-signoff.log || failed=1; \
 	exit $$failed
 

@@ -99,14 +99,17 @@ lane-early: lane-place
 
 # VIEWS FOR THE TOP
 # Each Liberty view is written in a session of its own, since a session with several corners gives every
-# view the slow clock-to-output.
+# view the slow clock-to-output. The three sessions run side by side on four threads each.
 $(LANE_VIEWS)/arf_lane.lef: $(LANE_FINAL)/6_final.gds flow/scripts/lane_views.tcl flow/constraints/arf_lane.sdc
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast typical; do \
+	pids=""; for corner in slow fast typical; do \
 		LANE_RESULTS=$(LANE_FINAL) LANE_VIEWS=$(LANE_VIEWS) LANE_SDC=flow/constraints/arf_lane.sdc \
-		VIEW_CORNER=$$corner $(LANE_OPENROAD) flow/scripts/lane_views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 \
-		|| exit 1; \
-	done
+		VIEW_CORNER=$$corner openroad -exit -no_init -no_splash -threads 4 flow/scripts/lane_views.tcl \
+		> $(LANE_VIEWS)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "Derated checks" $(LANE_VIEWS)/slow.log $(LANE_VIEWS)/fast.log $(LANE_VIEWS)/typical.log; \
+	if [ $$failed -ne 0 ]; then rm -f $@; exit 1; fi
 
 lane-views: $(LANE_VIEWS)/arf_lane.lef
 

@@ -84,8 +84,9 @@ flat_inputs = FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) FLAT_SDC=flow/co
 	FLAT_LIBERTY="$(FLAT_LIBERTY_$(strip $(2)))" FLAT_TOP_NETLIST=$(strip $(3)) FLAT_LANE_NETLIST=$(strip $(4)) \
 	FLAT_TOP_SPEF=$(strip $(5)) FLAT_LANE_SPEF=$(strip $(6)) FLAT_PROPAGATED=$(strip $(7)) FLAT_REPORTS=$(strip $(8)) \
 	FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX)
+FLAT_STA = sta -no_init -no_splash -exit -threads 3
 flat_session = mkdir -p $(8) && rm -f $(8)/classes.txt && $(call flat_inputs,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8)) \
-	$(OWN_STA) tests/flat/flat_timing.tcl > $(8)/sta.log 2>&1; \
+	$(FLAT_STA) tests/flat/flat_timing.tcl > $(8)/sta.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)  ' $(8)/sta.log; [ $$status -eq 0 ] && grep -q '^PASS  flat timing' $(8)/sta.log
 
 # The path class tables of the four sessions in one file. A session that stopped before its classes fails here.
@@ -97,11 +98,15 @@ flat_summary = missing=0; \
 	done > $(1)/summary.txt; \
 	echo "path classes by mode and corner in $(1)/summary.txt"; [ $$missing -eq 0 ]
 
+# The four sessions run side by side on three threads each, and each prints its verdicts to a file of its own.
 flat-timing:
-	@failed=0; \
+	@mkdir -p $(FLAT_WORK); failed=0; pids=""; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	( $(call flat_session,$(mode),$(corner),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(FLAT_TOP_SPEF_$(corner)),\
-		$(FLAT_LANE_SPEF_$(corner)),1,$(FLAT_WORK)/$(mode)_$(corner)) ) || failed=1;)) \
+		$(FLAT_LANE_SPEF_$(corner)),1,$(FLAT_WORK)/$(mode)_$(corner)) ) > $(FLAT_WORK)/$(mode)_$(corner).verdicts 2>&1 & \
+	pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_WORK)/$(mode)_$(corner).verdicts)); \
 	$(call flat_summary,$(FLAT_WORK)) || failed=1; \
 	exit $$failed
 

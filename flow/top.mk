@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= build/arf_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/arf_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/arf_top/base
-TOP_CORES ?= 7
+TOP_CORES ?= 11
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_FLOW = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/arf_top/config.mk \
 	WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" LANE_CLOCK=$(TOP_BUILD)/lane_clock.txt
@@ -110,8 +110,9 @@ top-route-reports: top-final
 top-early: top-place
 	TMPDIR=/tmp signoff run signoff/arf_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/early
 
+TOP_SIGNOFF_JOBS ?= 4
 top-signoff: top-eco
-	TMPDIR=/tmp signoff run signoff/arf_top.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/arf_top
+	TMPDIR=/tmp signoff run signoff/arf_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/arf_top
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_BUILD)/lane_clock.*

@@ -41,6 +41,11 @@ export SCAN_CHAINS = core_clk:scan_in[16]:scan_out[16] core_clk:scan_in[17]:scan
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 
+# Each chain sweeps one clock branch at a time, and a link from one branch into another takes a delay cell
+# at stitching (37 ps at FF, 100 ps at SS), since the spine's gated and free branches arrive up to 90 ps apart.
+export SCAN_BRANCH_ORDER = 1
+export SCAN_LINK_DELAY = HB4xp67_ASAP7_75t_R
+
 # FLOORPLAN
 # The die is frozen. Strip, spine and channel sizes are the least that the lanes may leave.
 export TOP_DIE_SIZE = 258.336 257.04
@@ -75,6 +80,7 @@ export PRE_CTS_TCL = $(TOP_DIR)/htree.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+export GRT_HOLD_SLACK_MARGIN = 15
 
 # REPAIR
 # Every slew over the 320 ps limit on the routed top was a map valid bit that reaches the map_active pins of all

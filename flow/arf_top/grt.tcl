@@ -12,6 +12,21 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 30 \
   -congestion_report_iter_step 5 -verbose -allow_congestion
 estimate_parasitics -global_routing
+report_worst_slack -min
+
+# HOLD ON GLOBAL-ROUTE PARASITICS
+# The routed top read up to 14 ps less hold than the tree step's placement estimate, on scan links between
+# clock branches. Hold is repaired again on global-route parasitics, with the SDC's derates and uncertainty and
+# scan enable free, so that shift paths count too, and the detailed router sees every delay cell from its
+# first pass. The margin covers what routing lost against this estimate.
+global_route -start_incremental
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
+estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -max

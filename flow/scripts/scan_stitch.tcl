@@ -58,6 +58,58 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# The clock gate above a flop, or "free" for one clocked straight from its port.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return free
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Orders a stripe's units branch by branch, so that a chain changes clock branch as seldom as it can. Each
+# branch goes out or back with the side of the stripe that holds its centre, and is swept on its own.
+proc branch_order {stripe middle outbound_high bin_width} {
+  set branches [dict create]
+  foreach unit $stripe {
+    dict lappend branches [clock_branch [[ord::get_db_block] findInst [lindex $unit 2 0]]] $unit
+  }
+  set outbound {}
+  set inbound {}
+  dict for {branch units} $branches {
+    set sweep [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / double([llength $units])}]
+    set cross [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / double([llength $units])}]
+    if {($cross >= $middle) == $outbound_high} {
+      lappend outbound [list $sweep $units]
+    } else {
+      lappend inbound [list $sweep $units]
+    }
+  }
+  set order {}
+  foreach entry [lsort -real -increasing -index 0 $outbound] {
+    lappend order {*}[serpentine [lindex $entry 1] $bin_width 0]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $inbound] {
+    lappend order {*}[serpentine [lindex $entry 1] $bin_width 1]
+  }
+  return $order
+}
+
 # SCAN FLOPS BY CLOCK PORT
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
@@ -75,6 +127,7 @@ foreach spec $::env(SCAN_CHAINS) {
 
 set records {}
 set stitched 0
+set link_count 0
 set port_buffers {}
 dict for {clock ports} $chains_by_clock {
   if {![dict exists $scan_flops $clock]} {
@@ -159,8 +212,13 @@ dict for {clock ports} $chains_by_clock {
         lappend inbound $unit
       }
     }
+    if {[info exists ::env(SCAN_BRANCH_ORDER)]} {
+      set units [branch_order $stripe $middle [expr {$in_cross >= $out_cross}] $bin_width]
+    } else {
+      set units [concat [serpentine $outbound $bin_width 0] [serpentine $inbound $bin_width 1]]
+    }
     set order {}
-    foreach unit [concat [serpentine $outbound $bin_width 0] [serpentine $inbound $bin_width 1]] {
+    foreach unit $units {
       lappend order {*}[lindex $unit 2]
     }
 
@@ -186,8 +244,24 @@ dict for {clock ports} $chains_by_clock {
     }
 
     # LINKS
+    # A link between two clock branches launches and captures on trees that the tree builder does not balance
+    # against each other. With SCAN_LINK_DELAY set, each such link gets that delay cell at stitching, so that
+    # every later repair and the router see it.
+    set previous_branch ""
     foreach name $order {
       set inst [$block findInst $name]
+      set branch [clock_branch $inst]
+      if {[info exists ::env(SCAN_LINK_DELAY)] && $previous_branch ne "" && $branch ne $previous_branch} {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LINK_DELAY)] hold_scan_link_$link_count]
+        $delay setLocation {*}[$inst getLocation]
+        $delay setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block hold_scan_link_net_$link_count]
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $delayed
+        set source $delayed
+        incr link_count
+      }
+      set previous_branch $branch
       [$inst findITerm SI] connect $source
       set source [[$inst findITerm QN] getNet]
       if {$source eq "NULL"} {
@@ -261,6 +335,8 @@ global_connect
 foreach buffer $port_buffers {
   $buffer setDoNotTouch 1
 }
+
+puts "Scan links between clock branches: $link_count"
 
 set total [llength [concat {*}[dict values $scan_flops]]]
 if {$stitched != $total} {

@@ -575,8 +575,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# On the top, a delay cell legalised against a map entry's flop left its scan input without a pin access
-# point (DRT-1231), so ECO_CELL_PADDING keeps that many free sites beside each new or resized cell.
+# ECO_CELL_PADDING keeps that many free sites beside each new or resized cell. It did not cure the top's
+# DRT-1231 stops, whose scan input keeps its access point with a delay cell legalised beside it.
 if {$::env(ECO_CELL_PADDING) > 0 && [llength $added]} {
   set_placement_padding -instances [lmap inst $added { sta::find_instance [$inst getName] }] \
     -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
@@ -623,10 +623,9 @@ puts "delay cells added: [llength $added]"
 report_block repaired
 
 # REROUTE
-# A net that was merged into another is gone. The rest lose their wires and are routed again. On the top, the
-# router stopped on a pin beside a new cell that it could no longer reach (DRT-1231), so with
+# A net that was merged into another is gone. The rest lose their wires and are routed again. With
 # ECO_REROUTE_NEIGHBOURS = 1 the signal nets of every cell within a site row of a new or resized cell are
-# routed again too.
+# routed again too, which did not cure the top's DRT-1231 stops either.
 if {$::env(ECO_REROUTE_NEIGHBOURS)} {
   set row [[[lindex [$block getRows] 0] getSite] getHeight]
   set neighbours 0
