@@ -31,19 +31,21 @@ set_clock_latency -source 0 [all_clocks]
 
 # PORT SLEWS
 # The view's checks are scalars. Setup is written at the worst slew that the top may present on each
-# interface, and hold at an ideal edge, where the lane's input stages are fastest. With ideal edges for both,
-# map_active's setup came out 17 ps short of flat timing at the 123 ps that the spine drives.
+# interface, and hold at an ideal edge, where the lane's input stages are fastest. Each input also carries
+# that slew as its max_transition, so that the top repairs its nets to it. With ideal edges and no limit,
+# map_active's setup came out 17 ps short of flat timing, and the far lanes' map pins saw up to 529 ps.
 set data_inputs [lmap port [get_ports -filter "direction == input" *] {get_full_name $port}]
 set data_inputs [lsearch -all -inline -not -exact $data_inputs core_clk]
-proc slow_edges {} {
-  foreach {pattern slew} {map_active* 250 rx_* 50 cfg_* 60 epoch_* 250 rst_n 200 scan_* 250} {
+set slew_bounds {map_active* 250 rx_* 120 cfg_* 100 epoch_* 250 rst_n 200 scan_* 250}
+proc slow_edges {bounds} {
+  foreach {pattern slew} $bounds {
     set_input_transition $slew [get_ports $pattern]
   }
 }
 proc fast_edges {inputs} {
   set_input_transition 0 [get_ports $inputs]
 }
-slow_edges
+slow_edges $slew_bounds
 set_input_transition 25 [get_ports core_clk]
 
 # TIMING MODEL
@@ -81,7 +83,7 @@ set derated [dict create max [input_margins $data_inputs max $period]]
 fast_edges $data_inputs
 dict set derated min [input_margins $data_inputs min $period]
 unset_timing_derate
-slow_edges
+slow_edges $slew_bounds
 set nominal [dict create max [input_margins $data_inputs max $period] min [input_margins $data_inputs min $period]]
 
 set file [open $views/$view_name.lib]
@@ -91,11 +93,19 @@ set port ""
 set side ""
 set edge ""
 set changed 0
+set limited 0
 set output {}
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> port]} {
     set side ""
     set edge ""
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    foreach {pattern slew} $slew_bounds {
+      if {[string match $pattern $port]} {
+        append line "\n${indent}max_transition : $slew;"
+        incr limited
+      }
+    }
   } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {
     set side [expr {$kind eq "setup_rising" ? "max" : $kind eq "hold_rising" ? "min" : ""}]
     set edge ""
@@ -114,7 +124,7 @@ foreach line $lines {
 set file [open $views/$view_name.lib w]
 puts -nonewline $file [join $output \n]
 close $file
-puts "Derated checks: $changed tables in $view_name"
+puts "Derated checks: $changed tables in $view_name, slew limits on $limited inputs"
 
 # ABSTRACT
 # One per lane, from any corner. Every layer that the lane uses is covered, so the top routes over it

@@ -292,6 +292,19 @@ dict for {clock ports} $chains_by_clock {
       error "$scan_out is not tied off in the netlist"
     }
 
+    # A chain swept branch by branch may end far from its port, where the port buffer is dont_touch and the
+    # resizer cannot buffer the last link (RSZ-3006). A plain buffer at the port carries it instead.
+    if {[info exists ::env(SCAN_BRANCH_ORDER)]} {
+      set index [string map {[ {} ] {}} [string range $scan_out [string first \[ $scan_out] end]]
+      set link [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_link_$index]
+      $link setLocation [expr {round($out_x * $dbu)}] [expr {round($out_y * $dbu)}]
+      $link setPlacementStatus PLACED
+      set linked [odb::dbNet_create $block scan_out_link_net_$index]
+      [$link findITerm A] connect $source
+      [$link findITerm Y] connect $linked
+      set source $linked
+    }
+
     # The flow buffers no tied port, so a port wired straight to the tie gets its buffer here.
     if {$sink eq $bterm} {
       set buffer_name scan_out_buffer_[string map {[ {} ] {}} [string range $scan_out [string first \[ $scan_out] end]]

@@ -171,6 +171,38 @@ foreach {link patterns} $links {
   }
 }
 
+# INTERFACE SLEWS
+# The lane's view times each input's setup at one slew for its interface. A lane pin that sees a slower edge
+# in the assembled design would leave the top's own timing optimistic.
+set slew_bounds {map_active* 250 rx_* 120 cfg_* 100 epoch_* 250 rst_n 200 scan_* 250}
+foreach {pattern bound} $slew_bounds {
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  foreach lane $lanes {
+    foreach pin [get_pins -quiet $lane/$pattern] {
+      set inner [string map {[ \[ ] \]} [get_full_name $pin]]
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $inner] -filter "direction == input"] {
+        if {[get_property $load is_hierarchical]} {
+          continue
+        }
+        incr count
+        set slew [get_property $load slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  if {!$count || $worst <= 0.0} {
+    result 0 "slew $pattern $scenario: no slew read on $count loads inside the lanes behind their pins"
+    continue
+  }
+  result [expr {$worst <= $bound}] [format "slew %s %s: worst %.1f ps at %s over %d loads (view's bound %d ps)" \
+    $pattern $scenario $worst $worst_pin $count $bound]
+}
+
 # PATH CLASSES
 # Every endpoint counts once, in the class of its worst path. Lane copies are told apart by instance name. A
 # spine register is on the fabric side when the tree from the hclk port reaches its clock pin, which also holds
