@@ -110,6 +110,18 @@ proc branch_order {stripe middle outbound_high bin_width} {
   return $order
 }
 
+# Puts a buffer or delay cell into a chain link at a location in dbu, and returns the net that it drives.
+proc link_cell {master name location source} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$cell findITerm A] connect $source
+  [$cell findITerm Y] connect $net
+  return $net
+}
+
 # SCAN FLOPS BY CLOCK PORT
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
@@ -252,13 +264,7 @@ dict for {clock ports} $chains_by_clock {
       set inst [$block findInst $name]
       set branch [clock_branch $inst]
       if {[info exists ::env(SCAN_LINK_DELAY)] && $previous_branch ne "" && $branch ne $previous_branch} {
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_LINK_DELAY)] hold_scan_link_$link_count]
-        $delay setLocation {*}[$inst getLocation]
-        $delay setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block hold_scan_link_net_$link_count]
-        [$delay findITerm A] connect $source
-        [$delay findITerm Y] connect $delayed
-        set source $delayed
+        set source [link_cell $::env(SCAN_LINK_DELAY) hold_scan_link_$link_count [$inst getLocation] $source]
         incr link_count
       }
       set previous_branch $branch
@@ -296,13 +302,8 @@ dict for {clock ports} $chains_by_clock {
     # resizer cannot buffer the last link (RSZ-3006). A plain buffer at the port carries it instead.
     if {[info exists ::env(SCAN_BRANCH_ORDER)]} {
       set index [string map {[ {} ] {}} [string range $scan_out [string first \[ $scan_out] end]]
-      set link [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_link_$index]
-      $link setLocation [expr {round($out_x * $dbu)}] [expr {round($out_y * $dbu)}]
-      $link setPlacementStatus PLACED
-      set linked [odb::dbNet_create $block scan_out_link_net_$index]
-      [$link findITerm A] connect $source
-      [$link findITerm Y] connect $linked
-      set source $linked
+      set location [list [expr {round($out_x * $dbu)}] [expr {round($out_y * $dbu)}]]
+      set source [link_cell BUFx2_ASAP7_75t_R scan_out_link_$index $location $source]
     }
 
     # The flow buffers no tied port, so a port wired straight to the tie gets its buffer here.
