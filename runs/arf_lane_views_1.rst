@@ -73,8 +73,10 @@ pins to the slew at which the checks were written:
      - 250
    * - ``rst_n``
      - 200
-   * - ``rx_*``
+   * - ``rx_tvalid``
      - 120
+   * - other ``rx_*``
+     - 50
    * - ``cfg_*``
      - 100
    * - ``core_clk`` (no limit)
@@ -91,11 +93,15 @@ there for::
     FAIL  slew epoch_* func slow: worst 288.6 ps at u_lane0/epoch_count[2] over 24 loads (view's bound 250 ps)
 
 The old view had no slew limit on its pins, so neither the top's repairs nor
-its sign-off saw the 529 ps at the far lanes' map pins. The ``rx_*`` and
-``cfg_*`` bounds were then raised to 120 ps and 100 ps, above what the
-routed top drives.
+its sign-off saw the 529 ps at the far lanes' map pins. The ``cfg_*`` bound
+was then raised to 100 ps, above what the routed top drives. A first set of
+views with one bound of 120 ps for every stream input put 121 ps of setup on
+``rx_tdata[86]``, which left the top 9.4 ps short after the tree on a path
+with one input buffer, while that pin is driven at 10 ps. ``rx_tvalid``,
+which loads eight cells in the lane (10.2 fF), keeps 120 ps and the other
+stream inputs take 50 ps.
 
-From the three view sessions (``make lane-views``, 6 min 30 s side by side
+From the three view sessions (``make lane-views``, 5 min 59 s side by side
 on four threads each)::
 
     Derated checks: 3660 tables in arf_lane_slow, slew limits on 929 inputs
@@ -110,15 +116,15 @@ on four threads each)::
      - hold, min / median / max
      - ``map_active[226]`` setup, old and new
    * - slow
-     - 23.3 / 61.6 / 109.7
+     - 23.3 / 53.4 / 109.7
      - 20.9 / 31.9 / 38.0
      - 114.7, 172.5
    * - fast
-     - 12.4 / 44.1 / 79.6
+     - 12.4 / 28.1 / 79.6
      - 12.5 / 18.1 / 21.3
      - 25.7, 55.5
    * - typical
-     - 16.8 / 53.1 / 97.6
+     - 16.8 / 37.7 / 97.6
      - 15.0 / 23.3 / 27.5
      - 56.3, 97.0
 

@@ -31,14 +31,14 @@ set_clock_latency -source 0 [all_clocks]
 
 # PORT SLEWS
 # The view's checks are scalars. Setup is written at the worst slew that the top may present on each
-# interface, and hold at an ideal edge, where the lane's input stages are fastest. Each input also carries
+# interface (the first pattern that a port matches), and hold at an ideal edge, where the lane's input stages are fastest. Each input also carries
 # that slew as its max_transition, so that the top repairs its nets to it. With ideal edges and no limit,
 # map_active's setup came out 17 ps short of flat timing, and the far lanes' map pins saw up to 529 ps.
 set data_inputs [lmap port [get_ports -filter "direction == input" *] {get_full_name $port}]
 set data_inputs [lsearch -all -inline -not -exact $data_inputs core_clk]
-set slew_bounds {map_active* 250 rx_* 120 cfg_* 100 epoch_* 250 rst_n 200 scan_* 250}
+set slew_bounds {map_active* 250 rx_tvalid 120 rx_* 50 cfg_* 100 epoch_* 250 rst_n 200 scan_* 250}
 proc slow_edges {bounds} {
-  foreach {pattern slew} $bounds {
+  foreach {slew pattern} [lreverse $bounds] {
     set_input_transition $slew [get_ports $pattern]
   }
 }
@@ -104,6 +104,7 @@ foreach line $lines {
       if {[string match $pattern $port]} {
         append line "\n${indent}max_transition : $slew;"
         incr limited
+        break
       }
     }
   } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {

@@ -174,13 +174,19 @@ foreach {link patterns} $links {
 # INTERFACE SLEWS
 # The lane's view times each input's setup at one slew for its interface. A lane pin that sees a slower edge
 # in the assembled design would leave the top's own timing optimistic.
-set slew_bounds {map_active* 250 rx_* 120 cfg_* 100 epoch_* 250 rst_n 200 scan_* 250}
+# A pin takes the bound of the first pattern that it matches.
+set slew_bounds {map_active* 250 rx_tvalid 120 rx_* 50 cfg_* 100 epoch_* 250 rst_n 200 scan_* 250}
+set bounded {}
 foreach {pattern bound} $slew_bounds {
   set worst 0.0
   set worst_pin ""
   set count 0
   foreach lane $lanes {
     foreach pin [get_pins -quiet $lane/$pattern] {
+      if {[dict exists $bounded [get_full_name $pin]]} {
+        continue
+      }
+      dict set bounded [get_full_name $pin] $bound
       set inner [string map {[ \[ ] \]} [get_full_name $pin]]
       foreach load [get_pins -quiet -of_objects [get_nets -quiet $inner] -filter "direction == input"] {
         if {[get_property $load is_hierarchical]} {
