@@ -6,7 +6,7 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it. The closure findings R-1 to R-7 at the end came
+run or script that covers it. The closure findings R-1 to R-10 at the end came
 later, from the routed databases and their sign-off runs.
 
 .. list-table::
@@ -259,16 +259,17 @@ that covers it and whether the fault is still open.
    * - R-6
      - The top was placed and routed on the views of an earlier lane, and its
        GDS was merged with a newer lane, so the top's timing and its layout
-       describe different lanes.
+       describe different lanes. ``arf_top_signoff_3`` signed off a top
+       routed on the views of ``arf_lane_eco_3`` and ``arf_lane_eco_4``
+       with the Liberty and GDS of ``arf_lane_eco_6``.
      - serious
-     - The top is placed and routed again on the current lane's views, and
-       merged with the GDS of that same lane.
-     - ``make signoff`` from a clean checkout; runs ``arf_top_route_4``
-       and ``arf_top_signoff_3``
-     - closed for the databases: the top was rebuilt from synthesis on the
-       lane views, its GDS merged with the signed-off lane, and signed off on
-       that lane's views. The views of ``arf_lane_eco_6`` came after the
-       top's route, and a clean ``make signoff`` has not been run
+     - The top is placed, routed and finished again from synthesis on the
+       views of ``arf_lane_eco_6`` (with the view fix of R-9), and signed off
+       on those views with that lane's GDS. The top's flow now depends on the
+       views, so any new view rebuilds it from synthesis.
+     - ``make signoff`` from a clean checkout; runs ``arf_top_route_5`` and
+       ``arf_top_signoff_4``
+     - STATE_R6
    * - R-7
      - Flat timing across both levels gives -29.0 ps of setup slack at SS
        in func and -293 ps of hold slack in shift.
@@ -284,13 +285,52 @@ that covers it and whether the fault is still open.
    * - R-8
      - The routed top misses hold by 19.4 ps at SS and 14.5 ps at FF on
        scan links from map entries into ``u_regs.map_clear`` and its
-       neighbours, in both modes.
+       neighbours, in both modes. The capture flop sat on the free branch at
+       505 ps (late-derated) and the launch on a map group's gated branch at
+       422 ps, with the QN pin wired straight to SI.
      - serious
-     - Delay cells from the top's timing ECO ahead of the scan inputs. In
-       three runs the detailed router then stopped on a map entry's scan
-       input without an access point (DRT-1231), with the neighbours' nets
-       rerouted and the new cells padded, so the ECO now swaps threshold
-       flavours only.
-     - top sign-off run (slack); runs ``arf_top_eco_1`` and
-       ``arf_top_signoff_3``
-     - open
+     - The cause is in the stitch and the tree, so it is fixed before
+       detailed routing. Each spine chain sweeps one clock branch at a time
+       (26 links between branches in three chains), and each such link gets
+       an HB4 delay cell at stitching. Hold is repaired again on global-route
+       parasitics with a 15 ps margin, in the SDC's derates and uncertainty
+       with scan enable free. The earlier approach, delay cells from the
+       timing ECO after detailed route, stopped the router three times with
+       DRT-1231 on ``g_entry[6].valid/SI``. That pin keeps an access point
+       with the new cells in place, the cells lie 29 um away, and the
+       message comes from a routing worker, not from pin access. The pin's
+       old wire ends on a global-route grid line (x = 128.820 um) beside its
+       access points, as on only three other nets of the top. That this
+       makes the worker lose the pin is a hypothesis, not reproduced on
+       cut-down copies.
+     - top sign-off run (slack); runs ``arf_top_eco_1``, ``arf_top_route_5``
+       and ``arf_top_signoff_4``
+     - STATE_R8
+   * - R-9
+     - Flat timing misses setup by 23.7 ps at SS from
+       ``u_spine.u_map.g_group[7].g_entry[226].valid`` into lane 3's
+       ``u_verdict.map_hit[0][0]``, a path that both levels' own runs pass.
+       The lane's view gives 114.7 ps of setup at that pin, and flat timing
+       166.8 ps.
+     - serious
+     - ``write_timing_model`` drops the SDC's derates, and the views were
+       written at ideal input edges. The views now carry derated checks,
+       setup at each interface's slew bound and hold at an ideal edge, and
+       each bound as the pin's ``max_transition``, so that the top repairs
+       the far lanes' map nets to it (they reached 529 ps). Flat timing
+       checks the bounds.
+     - ``make lane-views``, ``make flat-timing``; runs
+       ``arf_lane_views_1`` and ``flat_timing_4``
+     - STATE_R9
+   * - R-10
+     - ``make signoff`` took about 7 hours from a clean checkout, longer
+       than a working session.
+     - minor
+     - Independent stages run side by side with pinned threads that add up
+       to 15 or less: the three view sessions (4 threads each), the lane's
+       sign-off (4 jobs) beside the top's flow (11 threads), the top's
+       sign-off (8 jobs) beside the routed checks and both scan flushes, and
+       the four flat sessions (3 threads each). Each step's wall time is kept
+       in ``build/signoff/status``.
+     - ``make signoff`` from a clean checkout
+     - STATE_R10

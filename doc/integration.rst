@@ -293,6 +293,36 @@ which leaves 20 ps for the spine's balance against the lanes. Hold on the
 spine-to-lane and lane-to-spine links is closed at the top, with flat timing,
 at FF.
 
+The lane's timing views carry these budgets to the top as checks at the lane
+pins. ``write_timing_model`` times the lane without the SDC's derates, so
+each setup and hold check then takes the difference between the derated and
+the nominal margin of its pin, measured in the same session. Setup is written
+at the slew that the top may present on each interface and hold at an ideal
+edge, where the lane's input stages are fastest. Each input carries its slew
+as its ``max_transition``, so that the top's repairs and sign-off hold the
+pin to it, and flat timing checks the same bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane inputs
+     - slew bound
+   * - ``map_active``, ``epoch_count``, ``scan_in``, ``scan_en``
+     - 250 ps
+   * - ``rst_n``
+     - 200 ps
+   * - ``rx_tvalid`` (eight loads, 10.2 fF)
+     - 120 ps
+   * - other ``rx_*``
+     - 50 ps
+   * - ``cfg_*``
+     - 100 ps
+
+Without the derates the view at ``map_active[226]`` read 114.7 ps of setup
+where flat timing needs 166.8 ps (run ``arf_lane_views_1``). The clock-to-output
+arcs stay nominal, since the top derates every cell delay, the lane's arcs
+among them.
+
 Power
 -----
 

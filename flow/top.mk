@@ -67,11 +67,12 @@ top-final: top-route
 
 # TIMING ECO
 # The routed top's last setup and slew misses are mended on a flow variant of its own, which checks, sign-off
-# and hand-off read, by threshold swaps that need no new wire. The top keeps its hold buffers, which are 5% of
-# its cell area. Its hold repair is off: in three runs with delay cells the detailed router stopped on a map
-# entry's scan input without an access point (DRT-1231), with padding and neighbours' nets rerouted too.
+# and hand-off read, by threshold swaps that need no new wire. The top keeps its hold buffers. Delay cells for
+# hold (TOP_ECO_HOLD_REPAIR = 1) reroute their nets and those of wires split over their own pins, without
+# which the router stopped three times with DRT-1231.
 TOP_FINAL = $(TOP_BUILD)/results/asap7/arf_top/eco
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+TOP_ECO_HOLD_REPAIR ?= 0
 TOP_ECO_HOLD_MARGIN ?= 6
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_ROUTE_ITERATIONS ?= 20
@@ -79,7 +80,7 @@ TOP_ECO_ROUTE_ITERATIONS ?= 20
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/timing_eco.tcl flow/constraints/arf_top_func.sdc
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO_FLOW) ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/flow/constraints/arf_top_func.sdc \
-		ECO_REMOVE_HOLD_BUFFERS=0 ECO_HOLD_REPAIR=0 ECO_REROUTE_NEIGHBOURS=1 ECO_CELL_PADDING=1 ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+		ECO_REMOVE_HOLD_BUFFERS=0 ECO_HOLD_REPAIR=$(TOP_ECO_HOLD_REPAIR) ECO_REROUTE_NEIGHBOURS=0 ECO_CELL_PADDING=0 ECO_SPLIT_WIRES=1 ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
 		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc

@@ -652,6 +652,45 @@ if {$::env(ECO_REROUTE_NEIGHBOURS)} {
   }
   puts "pins beside new cells: $neighbours"
 }
+# A wire that the router left split on a global-route grid line over its own pin, beside the pin's access
+# points, stopped the top's reroute in its third pass with DRT-1231 (g_entry[6].valid/SI, x = 128.82 um), on a
+# pin that pin access serves. With ECO_SPLIT_WIRES = 1 such nets are routed again as well.
+if {$::env(ECO_SPLIT_WIRES) && [llength $touched]} {
+  set lines [dict create]
+  foreach x [[$block getGCellGrid] getGridX] {
+    dict set lines x$x 1
+  }
+  foreach y [[$block getGCellGrid] getGridY] {
+    dict set lines y$y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      lassign [$decoder getPoint_ext] x y extension
+      if {$op != $odb::dbWireDecoder_POINT_EXT || $extension != 0
+          || !([dict exists $lines x$x] || [dict exists $lines y$y])} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set access [lindex [$iterm getPrefAccessPoints] 0]
+        set box [$iterm getBBox]
+        if {$access eq "" || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        set point [lmap a [$access getPoint] b [[$iterm getInst] getLocation] {expr {$a + $b}}]
+        if {$point ne [list $x $y]} {
+          puts "wire of [$net getName] split at ($x, $y) on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          lappend touched [$net getName]
+        }
+      }
+    }
+  }
+}
+
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
