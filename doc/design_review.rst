@@ -269,7 +269,10 @@ that covers it and whether the fault is still open.
        views, so any new view rebuilds it from synthesis.
      - ``make signoff`` from a clean checkout; runs ``arf_top_route_5`` and
        ``arf_top_signoff_4``
-     - STATE_R6
+     - closed for the databases: ``arf_top_route_5`` was built from
+       synthesis on the views that ``arf_top_signoff_4`` signs it off with,
+       and merged with that lane's GDS. A clean ``make signoff`` has not been
+       run
    * - R-7
      - Flat timing across both levels gives -29.0 ps of setup slack at SS
        in func and -293 ps of hold slack in shift.
@@ -277,11 +280,9 @@ that covers it and whether the fault is still open.
      - The shift hold is the case of R-2 and takes its fix. The func setup
        is the stream's, which the lane's ECO and the top's spine balance on
        routed clock estimates address.
-     - ``make flat-timing``; runs ``flat_timing_2`` and ``flat_timing_3``
-     - open: the shift hold of R-2 is gone. ``flat_timing_3`` misses setup
-       by 23.7 ps at SS on the map valid bits into lane 3's lookup register,
-       a path that both levels' own runs pass, and hold by 19.4 ps on the
-       scan links of R-8
+     - ``make flat-timing``; runs ``flat_timing_2`` to ``flat_timing_4``
+     - closed: ``flat_timing_4`` passes in func and shift at SS and FF. The
+       last misses were those of R-8 and R-9
    * - R-8
      - The routed top misses hold by 19.4 ps at SS and 14.5 ps at FF on
        scan links from map entries into ``u_regs.map_clear`` and its
@@ -305,7 +306,12 @@ that covers it and whether the fault is still open.
        cut-down copies.
      - top sign-off run (slack); runs ``arf_top_eco_1``, ``arf_top_route_5``
        and ``arf_top_signoff_4``
-     - STATE_R8
+     - closed: the chains cross branches 28 times, hold cells fell from 5.12%
+       to 3.38%, the routed top needs no hold ECO, and ``arf_top_signoff_4``
+       passes hold (flat: +37.8 ps at SS, +11.7 ps at FF on the spine's
+       internal paths). DRT-1231 is reproduced on the full top and routed
+       clean with the four split wires rerouted (``arf_top_eco_2``), and the
+       ECO reroutes such wires with ``ECO_SPLIT_WIRES``
    * - R-9
      - Flat timing misses setup by 23.7 ps at SS from
        ``u_spine.u_map.g_group[7].g_entry[226].valid`` into lane 3's
@@ -321,7 +327,9 @@ that covers it and whether the fault is still open.
        checks the bounds.
      - ``make lane-views``, ``make flat-timing``; runs
        ``arf_lane_views_1`` and ``flat_timing_4``
-     - STATE_R9
+     - closed: ``flat_timing_4`` passes every class in both modes at SS and
+       FF, the map link with +15.4 ps, and every lane pin's slew is within
+       its bound (``map_active`` at most 232.9 ps)
    * - R-10
      - ``make signoff`` took about 7 hours from a clean checkout, longer
        than a working session.
@@ -333,4 +341,7 @@ that covers it and whether the fault is still open.
        the four flat sessions (3 threads each). Each step's wall time is kept
        in ``build/signoff/status``.
      - ``make signoff`` from a clean checkout
-     - STATE_R10
+     - open: the schedule has not run whole. The steps measured this session
+       were the three views in 6 min, the top from synthesis to GDS and ECO
+       in about 1 h 16 min on 11 threads (detailed route 42 min, against 59
+       on 7), its sign-off on 8 jobs, and flat timing in 2 min 45 s

@@ -183,16 +183,16 @@ tap to any register or SRAM, which leaves 40 ps.
      - ``arf_lane_eco_6``, ``make check-lane-routed``
    * - pin to the latest register
      - 590 ps
-     - 475.7 ps, routed, both levels
-     - ``arf_top_eco_1``, ``make check-top-routed``
+     - 484.7 ps, routed, both levels
+     - ``arf_top_eco_3``, ``make check-top-routed``
    * - spread of the four taps
      - 15 ps
-     - 0.5 ps at SS, 0.4 ps at FF
-     - ``arf_top_eco_1``, ``make check-top-routed``
+     - 1.4 ps at SS, 1.3 ps at FF
+     - ``arf_top_eco_3``, ``make check-top-routed``
    * - skew across the core domain
      - 100 ps
-     - 92.2 ps at SS, 66.7 ps at FF
-     - ``arf_top_eco_1``, ``make check-top-routed``
+     - 90.9 ps at SS, 56.9 ps at FF
+     - ``arf_top_eco_3``, ``make check-top-routed``
    * - spread in one lane, SRAM pins included
      - 65 ps
      - 61.4 ps at SS, 47.6 ps at FF
@@ -364,9 +364,9 @@ the path from a feed point to a cell, so the limit is shared out.
 =====================================  =====  ==================  ==================  ======================
 path                                   share  VDD                 VSS                 run
 =====================================  =====  ==================  ==================  ======================
-feed points to lane pins and spine     2%     1.09% (7.62 mV)     0.82% (5.77 mV)     ``arf_top_signoff_3``
+feed points to lane pins and spine     2%     1.09% (7.63 mV)     1.09% (7.61 mV)     ``arf_top_signoff_4``
 lane pins to cells and SRAMs           1%     0.97% (6.79 mV)     0.58% (4.03 mV)     ``arf_lane_signoff_6``
-sum                                    3%     2.06%               1.40%
+sum                                    3%     2.06%               1.67%
 =====================================  =====  ==================  ==================  ======================
 
 The top's analysis counts each lane at the 42.17 mW of the lane's own
@@ -472,14 +472,11 @@ SDC                    ``func`` and ``shift``               ``func`` and ``shift
 
 A manifest beside the views gives the size and checksum of every file, the
 verdict of each level's sign-off run, and notes any GDS that its sign-off run
-did not read. The views come from the latest routed databases, which are not
-signed off.
+did not read. The views come from the latest routed databases and their sign-off runs.
 
-The lane's LEF and Liberty are meant to be the views that the top was built
-on. Note that the present top was placed and routed on an earlier lane's views
-and its GDS merged with a newer lane (closure finding R-6). Until the top is
-built again on the current lane's views, the top's netlist, SPEF and Liberty
-rest on the earlier lane's timing.
+The lane's LEF and Liberty are the views that the top was built on. The top
+of ``arf_top_route_5`` was placed, routed and signed off on the lane views of
+``arf_lane_views_1`` and merged with that lane's GDS (closure finding R-6).
 
 The H-tree script
 -----------------

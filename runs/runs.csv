@@ -46,3 +46,9 @@ arf_top_signoff_2,arf_top,signoff,database of arf_top_route_4 with the views of 
 arf_top_eco_1,arf_top,eco,threshold swaps only (hold repair off after three DRT-1231 stops),14.1,0.0,-19.4,,0,2795.4,103 cells to LVT and one INVx3 to LVT; no wire changed; check-top-routed and scan-top pass
 arf_top_signoff_3,arf_top,signoff,database of arf_top_eco_1 with the views and GDS of arf_lane_eco_6,14.1,0.0,-19.4,,0,2795.4,SIGNOFF OPEN: 28 checks pass; hold open on 3 to 6 scan links at SS and FF in both modes; figures recorded in runs/signoff.csv
 flat_timing_3,both,flat,arf_lane_signoff_6 and arf_top_signoff_3,-23.7,-46.5,-19.4,,,,setup miss on one map link into lane 3; hold misses are the top's scan links; stream bridge and shift crossings pass
+arf_lane_views_1,arf_lane,views,a70b40c (database of arf_lane_eco_6),,,,,,,"derated checks, setup at each interface's slew bound, hold at an ideal edge, bounds as max_transition; map_active[226] setup 114.7 to 172.5 ps at SS; three corners side by side in 5 min 59 s"
+arf_top_route_5,arf_top,route,a70b40c on the views of arf_lane_views_1,-32.8,-696.9,10.5,0,0,2887.7,"chains by clock branch with 28 delay cells; hold repaired at global route to +15 ps; seven passes on 11 threads in 42 min 22 s; flow final report"
+arf_top_eco_2,arf_top,eco,copy of the ECO database of arf_top_route_4 (runs A and B),,,,,0,,"run A stops in pass 2 with DRT-1231 on g_entry[6].valid/SI as the three ECO runs did; run B with the four wires split over their own pins rerouted routes clean in four passes"
+arf_top_eco_3,arf_top,eco,b4043a1 (database of arf_top_route_5),8.0,0.0,8.7,,0,2887.7,"123 cells to LVT in two rounds and one slew driver; no wire changed; hold cells 3.38%; check-top-routed passes"
+flat_timing_4,both,flat,arf_lane_signoff_6 and arf_top_signoff_4,14.9,0.0,7.3,,,,"every class passes in func and shift at SS and FF; map link +15.4 ps; lane pin slews within the views' bounds; four sessions side by side in 2 min 45 s"
+arf_top_signoff_4,arf_top,signoff,database of arf_top_eco_3 with the views and GDS of arf_lane_eco_6,8.8,0.0,8.7,,0,2887.7,"SIGNOFF PASS: 29 checks pass; figures recorded in runs/signoff.csv; check-top-routed, scan-top and flat_timing_4 pass"

@@ -15,16 +15,16 @@ arf_lane,timed_endpoints,15442
 arf_lane,wire_length_um,197732
 arf_top,bench_lane_mpps,600.02
 arf_top,bench_verdict_latency_cycles,9
-arf_top,cell_area_um2,2795.35
+arf_top,cell_area_um2,2887.66
 arf_top,core_area_um2,65902.5
 arf_top,die_area_um2,66402.7
 arf_top,excepted_endpoints,629
 arf_top,exceptions,13
-arf_top,hold_slack_ns,-0.01937
+arf_top,hold_slack_ns,0.008668
 arf_top,max_delays_ns,2.8333
 arf_top,period_ns,0.8333
-arf_top,power_mw,171.73
-arf_top,setup_slack_ns,0.014117
+arf_top,power_mw,172.169
+arf_top,setup_slack_ns,0.008751
 arf_top,synth_cells,16033
 arf_top,timed_endpoints,17681
-arf_top,wire_length_um,263698
+arf_top,wire_length_um,258423

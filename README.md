@@ -9,18 +9,18 @@ mitigation map.
 
 <img src="runs/arf_top_route.png" alt="Routed top level" width="360">
 
-*The routed top (258.336 x 257.04 um) of `arf_top_route_4`: the flow's own routing picture, scaled by
+*The routed top (258.336 x 257.04 um) of `arf_top_route_5`: the flow's own routing picture, scaled by
 `make top-route-picture`. The four lanes are the pink blocks, and the spine, the channel and the edge strips carry the
-top's cells and wires. The top's timing ECO (`arf_top_eco_1`) swaps threshold flavours only and changes no wire.*
+top's cells and wires. The top's timing ECO (`arf_top_eco_3`) swaps threshold flavours only and changes no wire.*
 
 ## Targets and results
 
-The lane is signed off, the top is not (see Status below). Figures come from the runs named, recorded in `runs/`.
-The SRAM has a typical timing view only, so every timing figure that involves it rests on that view with a 10%
-derate. Lane figures come from `signoff run` on the lane of `arf_lane_eco_6` (`arf_lane_signoff_6`), top figures
-from `signoff run` on the top of `arf_top_eco_1` with that lane's views and GDS (`arf_top_signoff_3`), and flat
-figures from `make flat-timing` on both runs' netlists and extraction (`flat_timing_3`). The commit that holds
-these figures is the one that adds `runs/signoff_pass_3.rst`.
+Both levels end SIGNOFF PASS, on databases built step by step in a work tree (see Status below). Figures come from
+the runs named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing figure that involves it
+rests on that view with a 10% derate. Lane figures come from `signoff run` on the lane of `arf_lane_eco_6`
+(`arf_lane_signoff_6`), top figures from `signoff run` on the top of `arf_top_eco_3`, which was built on that lane's
+views (`arf_top_signoff_4`), and flat figures from `make flat-timing` on both runs' netlists and extraction
+(`flat_timing_4`). The commit that holds these figures is the one that adds `runs/signoff_pass_4.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,46 +28,39 @@ these figures is the one that adds `runs/signoff_pass_3.rst`.
 | latency, last beat to verdict | at most 11 cycles | 9 cycles | every bench run |
 | lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | +10.7 ps | `arf_lane_signoff_6` |
 | lane hold at SS and FF | 0 ps | +5.3 ps | `arf_lane_signoff_6` |
-| top setup at SS (lanes as timing views) | 0 ps | met in func and shift | `arf_top_signoff_3` |
-| top hold, func and shift | 0 ps | -19.4 ps at SS, -14.5 ps at FF, on 3 to 6 scan links into `u_regs.map_clear` | `arf_top_signoff_3` |
-| flat setup at SS, both levels | 0 ps | -23.7 ps, TNS -46.5 ps, map valid bits into lane 3's lookup | `flat_timing_3` |
-| flat hold, both levels | 0 ps | -19.4 ps at SS, -14.5 ps at FF, the same scan links as the top's | `flat_timing_3` |
+| top setup at SS (lanes as timing views) | 0 ps | +8.8 ps on a stream input | `arf_top_signoff_4` |
+| top hold, func and shift | 0 ps | +8.7 ps at FF in func, +11.7 ps in shift | `arf_top_signoff_4` |
+| flat setup at SS, both levels | 0 ps | +14.9 ps in func; the map link +15.4 ps | `flat_timing_4` |
+| flat hold, both levels | 0 ps | +12.9 ps at SS, +7.3 ps at FF, in func and shift | `flat_timing_4` |
 | lane cells | about 26,000 (limit 52,000) | 29,053 in synthesis | `arf_lane_signoff_6` |
-| top's own cells | about 14,000 (limit 28,000) | 16,033 | `runs/first_synthesis.rst` |
+| top's own cells | about 14,000 (limit 28,000) | 16,033 | `arf_top_signoff_4` |
 | lane starting utilisation | 54% | 53.9% | `make check-floorplan` |
 | channel between partitions | at most 12 um | 11.88 um | `arf_top_floorplan_1` |
 | SLVT share | at most 28% of cells | lane 0.56%, top 0% | `make check-lane-routed`, `make check-top-routed` |
-| hold buffers | under 10% of cell area | lane 5.63%, top 5.12% | `make check-lane-routed`, `make check-top-routed` |
-| tap arrivals | within 15 ps | 0.5 ps at SS, 0.4 ps at FF | `make check-top-routed` |
-| insertion delay | at most 590 ps | 475.7 ps at SS; 291.6 ps inside the lane | `make check-top-routed`, `make check-lane-routed` |
-| core-domain skew | at most 100 ps | 92.2 ps at SS, 66.7 ps at FF, SRAM pins included; lane alone 61.4 ps | `make check-top-routed`, `make check-lane-routed` |
-| H-tree layers | M6 and M7 only | M6 41.5 um, M7 254.3 um, drops to the pins only | `make check-top-routed` |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97% VDD, 0.58% VSS; top 1.09% VDD, 0.82% VSS | `arf_lane_signoff_6`, `arf_top_signoff_3` |
-| detailed route markers | none | lane 0, top 0 | `arf_lane_eco_6`, `arf_top_route_4` |
-| DRC and LVS | clean | lane and top pass | `arf_lane_signoff_6`, `arf_top_signoff_3` |
-| mutants | 85% of 30 and 70% of 20 | lane 93% and 80%, top 90% and 85% | `arf_lane_signoff_6`, `arf_top_signoff_3` |
-| coverage | 90% lines and branches | lane 98.7% and 97.9%, top 99.5% and 98.6% | `arf_lane_signoff_6`, `arf_top_signoff_3` |
+| hold buffers | under 10% of cell area | lane 5.63%, top 3.38% | `make check-lane-routed`, `make check-top-routed` |
+| tap arrivals | within 15 ps | 1.4 ps at SS, 1.3 ps at FF | `make check-top-routed` |
+| insertion delay | at most 590 ps | 484.7 ps at SS; 291.6 ps inside the lane | `make check-top-routed`, `make check-lane-routed` |
+| core-domain skew | at most 100 ps | 90.9 ps at SS, 56.9 ps at FF, SRAM pins included; lane alone 61.4 ps | `make check-top-routed`, `make check-lane-routed` |
+| H-tree layers | M6 and M7 only | M6 40.5 um, M7 253.9 um, drops to the pins only | `make check-top-routed` |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.97% VDD, 0.58% VSS; top 1.09% VDD, 1.09% VSS | `arf_lane_signoff_6`, `arf_top_signoff_4` |
+| detailed route markers | none | lane 0, top 0 | `arf_lane_eco_6`, `arf_top_route_5` |
+| DRC and LVS | clean | lane and top pass | `arf_lane_signoff_6`, `arf_top_signoff_4` |
+| mutants | 85% of 30 and 70% of 20 | lane 93% and 80%, top 90% and 85% | `arf_lane_signoff_6`, `arf_top_signoff_4` |
+| coverage | 90% lines and branches | lane 98.7% and 97.9%, top 99.5% and 98.6% | `arf_lane_signoff_6`, `arf_top_signoff_4` |
 | scan chains | 4 per lane, 3 in the spine | 19 chains flushed on the routed netlists | `make scan-lane scan-top` |
 
 ## Status
 
-The design is **not signed off**. The lane's `signoff run` ends SIGNOFF PASS, and its own scripts pass. The top's ends SIGNOFF
-OPEN with 28 checks passed and only slack open, and its own scripts pass but flat timing. The open items are in
-`signoff/pending`:
+The lane's `signoff run` (`arf_lane_signoff_6`) and the top's (`arf_top_signoff_4`) both end SIGNOFF PASS, and the
+project's own scripts pass on the same databases: the routed clock and layout checks, the scan flush of all 19 chains
+and flat timing in both modes at SS and FF. `signoff/pending` is empty. The top was rebuilt from synthesis on the
+lane's corrected views (`runs/arf_lane_views_1.rst`, `runs/arf_top_route_5.rst`), which closed its scan-link hold
+and the flat map link.
 
-- The top misses hold by 19.4 ps at SS and 14.5 ps at FF on three to six scan links from map entries into
-  `u_regs.map_clear` and its neighbours, in both modes. Three runs of the top's ECO with delay cells for them stopped
-  the detailed router on a map entry's scan input without an access point (DRT-1231), so the top's ECO now swaps
-  threshold flavours only (`runs/arf_top_eco_1.rst`). The same paths are the flat hold misses.
-- Flat timing misses setup by 23.7 ps at SS from the spine's map valid bits into lane 3's lookup register
-  `map_hit[0][0]`. The lane's and the top's own runs both pass this path. The spine's map net to lane 3 is slow
-  (two repair buffers with 110 to 128 ps slews), and inside the lane the lookup's AO32 now drives 12.3 fF toward the
-  delay cell that the lane's ECO put ahead of the last gate.
-- `make signoff` has not been run from a clean checkout. The top was placed and routed on lane views older than
-  those of `arf_lane_eco_6`, which it was then signed off with.
-
-`make handoff` wrote both levels' views from these databases and sign-off runs (`runs/signoff_pass_3.rst`). The
-lane's are signed off and the top's are not. No release has been declared.
+The design is not yet signed off by the project's rule, which asks for one `make signoff` from a clean checkout that
+passes at both levels. That run has not been made, and the databases above were built stage by stage in one work
+tree. No release has been declared. `make handoff` rewrites the hand-off views from whatever databases and sign-off
+runs stand in `build/`.
 
 ## RTL freeze
 
@@ -101,7 +94,7 @@ checks.
 | `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS, its timing ECO (the database that is signed off), and its LEF abstract and Liberty per corner |
 | `make top-final`, `make top-eco` | the top to GDS with the lane as a hardened macro, and its timing ECO (the database that is signed off) |
 | `make top-merge`, `make top-refinish` | the top's GDS merge again, or its finishing steps and merge, after a lane route |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts, with each step's verdict and wall time in `build/signoff/status` |
 | `make checks` | floorplan, clock-tree and routed-layout targets of both levels |
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
