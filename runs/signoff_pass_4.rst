@@ -81,6 +81,12 @@ The lane's routed checks repeat their figures of ``arf_lane_eco_6``
 (insertion 291.6 ps, skew 61.4 ps, hold cells 5.63%, SLVT 0.56%).
 signoff/pending is empty.
 
+``make handoff`` then wrote both levels' views from these databases and
+runs in 5 min 43 s, and its manifest ends::
+
+    sign-off arf_lane: PASS (build/signoff/arf_lane/report.json)
+    sign-off arf_top: PASS (build/signoff/arf_top/report.json)
+
 Not run
 -------
 

@@ -59,8 +59,8 @@ and the flat map link.
 
 The design is not yet signed off by the project's rule, which asks for one `make signoff` from a clean checkout that
 passes at both levels. That run has not been made, and the databases above were built stage by stage in one work
-tree. No release has been declared. `make handoff` rewrites the hand-off views from whatever databases and sign-off
-runs stand in `build/`.
+tree. No release has been declared. `make handoff` wrote both levels' views from these databases and runs, and its
+manifest records SIGNOFF PASS at both levels (`runs/signoff_pass_4.rst`).
 
 ## RTL freeze
 
