@@ -334,8 +334,11 @@ that covers it and whether the fault is still open.
      - ``make signoff`` took about 7 hours from a clean checkout, longer
        than a working session.
      - minor
-     - Independent stages run side by side with pinned threads that add up
-       to 15 or less: the three view sessions (4 threads each), the lane's
+     - The old target meant to run the lane's sign-off beside the top's flow,
+       but put a list in the background with ``&``, which leaves all but its
+       last command in the foreground, so every step ran one after another.
+       Each step now runs in a subshell of its own. Independent stages run
+       side by side with pinned threads that add up to 15 or less: the three view sessions (4 threads each), the lane's
        sign-off (4 jobs) beside the top's flow (11 threads), the top's
        sign-off (8 jobs) beside the routed checks and both scan flushes, and
        the four flat sessions (3 threads each). Each step's wall time is kept
