@@ -138,5 +138,7 @@ Not checked
 -----------
 
 * Hold checks and clock-to-output arcs against flat timing, pin by pin.
-* The top's own slack on these views is known only from the top rebuilt on
-  them (``arf_top_route_5``).
+* The top rebuilt on these views (``arf_top_route_5``) passes its own
+  sign-off (``arf_top_signoff_4``) and flat timing (``flat_timing_4``), but
+  the views themselves were compared with flat timing only at
+  ``map_active[225]`` to ``[227]``.
