@@ -34,7 +34,8 @@ clean:
 	rm -rf build/*
 
 # FULL SIGN-OFF
-# The lane is built to GDS and its views first, on 8 threads. Its sign-off run (4 jobs) then goes on beside the
+# The lane is built to GDS and its views first, on 8 threads, beside the four-state reset run. Its sign-off run
+# (4 jobs), followed by the lane's floorplan and scan-order check on its placed database, then goes on beside the
 # top's flow (11 threads). Each step runs in a subshell of its own, since a list put in the background with &
 # leaves all but its last command in the foreground. The top's sign-off run (8 jobs) goes on beside the routed-layout checks and both scan
 # flushes, and flat timing reads both levels' sign-off netlists and parasitics last. Every step runs even when
@@ -49,13 +50,16 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1) $$(date +%T)" && s
 	if ( $(2) ) > build/signoff/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict $$(( $$(date +%s) - start ))" > $(SIGNOFF_STATUS)/$(1); \
 	echo "$$verdict  $(1)  $$(( $$(date +%s) - start )) s"
-SIGNOFF_STEPS = lane-views lane-signoff top-eco top-signoff checks scan-lane scan-top flat-timing
+SIGNOFF_STEPS = four-state lane-views lane-signoff floorplan top-eco top-signoff checks scan-lane scan-top flat-timing
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); date +%s > $(SIGNOFF_STATUS)/started
-	@$(call signoff_step,lane-views,$(SIGNOFF_MAKE) lane-views)
-	@( $(call signoff_step,lane-signoff,$(SIGNOFF_MAKE) lane-signoff) ) & \
+	@( $(call signoff_step,four-state,sh tests/four_state/run.sh) ) & \
+	( $(call signoff_step,lane-views,$(SIGNOFF_MAKE) lane-views) ); \
+	wait
+	@( $(call signoff_step,lane-signoff,$(SIGNOFF_MAKE) lane-signoff); \
+	$(call signoff_step,floorplan,$(SIGNOFF_MAKE) check-floorplan) ) & \
 	( $(call signoff_step,top-eco,$(SIGNOFF_MAKE) top-eco) ); \
 	wait
 	@( $(call signoff_step,top-signoff,$(SIGNOFF_MAKE) top-signoff TOP_SIGNOFF_JOBS=8) ) & \
