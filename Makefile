@@ -37,8 +37,8 @@ clean:
 # The lane is built to GDS and its views first, on 8 threads, beside the four-state reset run. Its sign-off run
 # (4 jobs), followed by the lane's floorplan and scan-order check on its placed database, then goes on beside the
 # top's flow (11 threads). Each step runs in a subshell of its own, since a list put in the background with &
-# leaves all but its last command in the foreground. The top's sign-off run (8 jobs) goes on beside the routed-layout checks and both scan
-# flushes, and flat timing reads both levels' sign-off netlists and parasitics last. Every step runs even when
+# leaves all but its last command in the foreground. The top's sign-off run (8 jobs) goes on beside the top's
+# floorplan check, the routed clock and layout checks and both scan flushes, and flat timing reads both levels' sign-off netlists and parasitics last. Every step runs even when
 # one before it failed, each leaves its verdict and wall time in build/signoff/status, and the target fails if
 # any step did.
 SIGNOFF_STATUS = build/signoff/status
@@ -63,7 +63,7 @@ signoff:
 	( $(call signoff_step,top-eco,$(SIGNOFF_MAKE) top-eco) ); \
 	wait
 	@( $(call signoff_step,top-signoff,$(SIGNOFF_MAKE) top-signoff TOP_SIGNOFF_JOBS=8) ) & \
-	( $(call signoff_step,checks,$(SIGNOFF_MAKE) check-lane-routed check-top-routed); \
+	( $(call signoff_step,checks,$(SIGNOFF_MAKE) check-top-floorplan check-lane-routed check-top-routed); \
 	$(call signoff_step,scan-lane,$(SIGNOFF_MAKE) scan-lane); \
 	$(call signoff_step,scan-top,$(SIGNOFF_MAKE) scan-top) ); \
 	wait
