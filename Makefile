@@ -44,7 +44,8 @@ clean:
 SIGNOFF_STATUS = build/signoff/status
 
 # With SIGNOFF_FLAGS=--record each level's run writes its main figures to runs/signoff.csv, which the record
-# check of later runs compares against.
+# check of later runs compares against. signoff refuses --record beside --release, so a release run
+# (SIGNOFF_FLAGS=--release) compares with the file and a run of its own renews it.
 SIGNOFF_FLAGS ?=
 signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1) $$(date +%T)" && start=$$(date +%s) && \
 	if ( $(2) ) > build/signoff/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \

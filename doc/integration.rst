@@ -202,8 +202,12 @@ The skew figures include the 24 SRAM clock pins, which are clocked about 30 ps
 ahead of their registers. The 100 ps is split as 30 ps of SRAM advance, 15 ps
 between taps, 35 ps inside a lane and 20 ps for balancing the spine.
 
-Note that the routed H-tree did not stay on M6 and M7. Its nets also ran
-42.6 um on M4 and 141.9 um on M5 (closure finding R-5).
+The H-tree's nets are held to M6 and M7 by their global-route guides, which
+``flow/arf_top/htree_guides.tcl`` rewrites after global routing: a via stack
+at each pin, M7 along columns and M6 along rows. On the routed top of
+``arf_top_eco_3`` they ran 40.5 um on M6 and 253.9 um on M7, and 15.2 um on
+M2 to M5 in the drops to the buffer and lane pins, none longer than 3 um
+(``make check-top-routed``).
 
 Lane port budgets
 -----------------
@@ -425,9 +429,12 @@ spine, fabric chain                     ``scan_in[18]``      hclk    106        
 Each ``scan_out[n]`` ends the chain of ``scan_in[n]``, and ``k`` runs from 0
 to 3. The lengths are those that ``make scan-top`` shifted through all 19
 chains on the routed databases of the first sign-off pass, and they add up to
-every flip-flop of the block (3,566 a lane and 2,501 in the spine). The
-shift-mode hold between the two clock trees still fails at the top (closure
-finding R-2).
+every flip-flop of the block (3,566 a lane and 2,501 in the spine).
+
+Each spine core chain visits the flip-flops of one clock branch before it
+moves to the next, and each of the 28 links between branches carries an
+``HB4xp67_ASAP7_75t_R`` delay cell. The ``hclk`` tree is balanced to the core
+tree's insertion, since one scan clock drives both pins in shift mode.
 
 Estimates
 ---------
@@ -446,6 +453,41 @@ are estimates:
 The IR drop figures count each SRAM at the fixed 2.5 mW, not at the power of
 the view. The ``map_active`` lookup delay and the 70 ps for the top's port
 buffer and wire are planned figures, as stated above.
+
+What the chip must keep
+-----------------------
+
+The block's sign-off holds only under the conditions that it was timed,
+routed and analysed in. The chip must keep the following, or check the block
+again under its own.
+
+* The outline, the pin positions and their layers are fixed. The chip routes
+  no signal or power over the block on M1 to M8, since the top uses M6 and M7
+  over the lanes and M8 for its own grid.
+* The chip's grid reaches every M9 strap of both nets at least every 40 um,
+  in rows no more than 20 um from the block's north and south edges. The
+  top's 2% share of the drop is counted from such feed points.
+* Every input is driven no more weakly than a ``BUFx2_ASAP7_75t_R`` at the
+  pin, and every output sees no more than 5 fF.
+* The chip's path into ``rx<k>_*`` takes at most 330 ps from its launching
+  core edge, and its path from ``vd<k>_*`` to its capturing register at most
+  375 ps. Each AHB-Lite port has 1.0 ns outside the block. These budgets
+  count from the mean arrival of the block's core or fabric clock at its
+  registers, so the chip balances its own registers to that arrival, not to
+  the ``core_clk`` pin.
+* The chip's paths into and out of the block take no less than 0 ps. Hold at
+  every port was signed off at FF with that figure.
+* ``core_clk`` is 1.2 GHz and ``hclk`` 500 MHz, asynchronous to each other.
+  In shift mode one 100 MHz scan clock drives both pins, in phase.
+* ``test_mode`` and ``scan_en`` are held low in functional operation. Timing
+  was signed off with both at 0 in func mode and both at 1 in shift mode.
+* The lane's timing views are used as delivered, one corner each. They carry
+  the lane's port budgets as derated checks and their slew bounds as
+  ``max_transition``, so a lane pin driven past its bound is outside what the
+  lane was signed off for.
+
+The block contains no pad, no level shifter and no power switch. Its supplies
+are VDD and VSS at 0.7 V nominal.
 
 Hand-off views
 --------------

@@ -67,8 +67,10 @@ handoff_top_view = $(call handoff_session,handoff_top_views.tcl,HANDOFF_CORNER=$
 .PHONY: handoff handoff-liberty handoff-lane handoff-top
 .NOTPARALLEL: handoff
 
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git status --porcelain --untracked-files=no | grep -q . && echo ", with local changes")
+
 handoff: handoff-liberty handoff-lane handoff-top
-	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) \
+	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) --commit "$(HANDOFF_COMMIT)" \
 		--signoff arf_lane=$(HANDOFF_LANE_SIGNOFF)/report.json --signoff arf_top=$(HANDOFF_TOP_SIGNOFF)/report.json
 
 handoff-liberty:

@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, type=Path)
     parser.add_argument("--signoff", action="append", required=True, help="LEVEL=REPORT_JSON")
+    parser.add_argument("--commit", required=True, help="commit of the checkout, with a note if it is modified")
     arguments = parser.parse_args()
 
     # SIGN-OFF RUNS
@@ -25,7 +26,8 @@ def main():
     for entry in arguments.signoff:
         level, report = entry.split("=", 1)
         data = json.loads(Path(report).read_text())
-        runs[level] = {"report": report, "verdict": data["verdict"], "inputs": set(data["inputs"].values())}
+        runs[level] = {"report": report, "verdict": data["verdict"], "release": data["release"],
+                       "inputs": set(data["inputs"].values())}
 
     # FILES
     rows = []
@@ -51,7 +53,9 @@ def main():
     lines = [f"{'file':<{width}}  {'bytes':>10}  {'sha256':<64}  input of sign-off"]
     lines += [f"{name:<{width}}  {size:>10}  {digest}  {judged}" for name, size, digest, judged in rows]
     lines.append("")
-    lines += [f"sign-off {level}: {run['verdict']} ({run['report']})" for level, run in runs.items()]
+    lines.append(f"commit: {arguments.commit}")
+    lines += [f"sign-off {level}: {run['verdict']}{' with the release bars' if run['release'] else ''} ({run['report']})"
+              for level, run in runs.items()]
     lines += [f"note: {note}" for note in notes]
     (arguments.handoff / "manifest.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
