@@ -457,6 +457,57 @@ proc shorter_cell {name} {
   return [expr {$index > 0 ? [lindex $delay_cells [expr {$index - 3}]] : ""}]
 }
 
+# SETUP BY SHORTER DELAY CELLS
+# A hold buffer on a path still short of setup takes the next shorter delay cell, and keeps it only while the
+# worst hold slack through it stays above HOLD_SLACK_MARGIN at both corners, as for removal. The flow's hold repair on placement
+# estimates put two HB4 cells on some stream inputs, and the lane's routed clock then left them 75 ps of hold
+# to spare at FF and 11 ps short of setup at SS. The cell moves to the legaliser and its nets are routed again,
+# as for a resized slew driver. ECO_SHORTEN_FOR_SETUP = 0 skips the step.
+set shortened 0
+set shorten_rounds [expr {[info exists ::env(ECO_SHORTEN_FOR_SETUP)] && $::env(ECO_SHORTEN_FOR_SETUP) ? 4 : 0}]
+for {set round 1} {$round <= $shorten_rounds} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 400 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path startpoint]] eq "scan_en"} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || ![is_hold_buffer $inst] || [$inst isDoNotTouch] || $inst in $candidates} {
+        continue
+      }
+      if {[shorter_cell [[$inst getMaster] getName]] ne ""} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set changed 0
+  foreach inst $candidates {
+    set longer [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [shorter_cell $longer]]
+    set hold [sta_slack [sta::find_pin [$inst getName]/Y] min]
+    if {$hold < $margin} {
+      $inst swapMaster [[ord::get_db] findMaster $longer]
+      continue
+    }
+    if {$inst ni $resized} {
+      lappend resized $inst
+    }
+    incr changed
+  }
+  incr shortened $changed
+  puts [format "shorter delay round %d: %d hold buffers on failing paths, %d shortened, setup %.1f ps" $round \
+    [llength $candidates] $changed [sta::worst_slack -max]]
+  if {!$changed} {
+    break
+  }
+}
+puts "hold buffers shortened for setup: $shortened"
+
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
 set blocked [dict create]
