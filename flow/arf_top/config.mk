@@ -39,7 +39,6 @@ export SCAN_FREE = 1
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = core_clk:scan_in[16]:scan_out[16] core_clk:scan_in[17]:scan_out[17] hclk:scan_in[18]:scan_out[18]
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 
 # Each chain sweeps one clock branch at a time, and a link from one branch into another takes a delay cell
 # at stitching (37 ps at FF, 100 ps at SS), since the spine's gated and free branches arrive up to 90 ps apart.
@@ -71,6 +70,8 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 
 # CLOCK TREE
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
