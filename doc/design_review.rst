@@ -6,7 +6,7 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it. The closure findings R-1 to R-10 at the end came
+run or script that covers it. The closure findings R-1 to R-12 at the end came
 later, from the routed databases and their sign-off runs.
 
 .. list-table::
@@ -344,7 +344,31 @@ that covers it and whether the fault is still open.
        the four flat sessions (3 threads each). Each step's wall time is kept
        in ``build/signoff/status``.
      - ``make signoff`` from a clean checkout
-     - open: the schedule has not run whole. The steps measured this session
-       were the three views in 6 min, the top from synthesis to GDS and ECO
-       in about 1 h 16 min on 11 threads (detailed route 42 min, against 59
-       on 7), its sign-off on 8 jobs, and flat timing in 2 min 45 s
+     - open: the first clean run (``runs/make_signoff_1.rst``) took 6,120 s
+       for the lane from synthesis through its views and stopped at the top's
+       placement, so the schedule has still not run whole. Measured apart:
+       the top from synthesis to GDS and ECO in about 1 h 16 min on 11
+       threads, its sign-off on 8 jobs in 42 min, the lane's release run on
+       4 jobs in 32 min, and flat timing in 2 min 45 s
+   * - R-11
+     - The first clean build of the lane misses setup by 11.2 ps at SS on
+       four stream inputs into ``u_window.first_beat``. Each carries two HB4
+       cells from the hold repair after the tree, and has 73 to 81 ps of
+       hold to spare at FF.
+     - serious
+     - The lane's timing ECO gives a hold buffer on a path short of setup
+       the next shorter delay cell while the worst hold slack through it
+       keeps ``HOLD_SLACK_MARGIN`` at both corners, and routes its nets
+       again.
+     - lane sign-off run (slack); ``runs/make_signoff_1.rst``
+     - open until a clean ``make signoff`` passes the lane
+   * - R-12
+     - The top's timing-driven global placement stops with RSZ-2008 (wire
+       step options empty) on a port buffer into a lane's rx pin, on the
+       clean lane's views. The same step passed on earlier views.
+     - serious
+     - The nets into the lanes' rx pins are held dont_touch through global
+       placement and released after it. Placed on the same views, the top
+       then reached +55.7 ps of setup slack after detailed placement.
+     - ``make top-place``; ``runs/make_signoff_1.rst``
+     - open until a clean ``make signoff`` passes the top
