@@ -50,9 +50,15 @@ $(TOP_BUILD)/lane_clock.txt: $(LANE_VIEWS)/arf_lane.lef
 top-cts: top-place $(TOP_BUILD)/lane_clock.txt
 	$(TOP_FLOW) cts
 
-# flow/arf_top/grt.tcl routes once and allows what overflow is left, which the flow's own step does not.
-top-grt: top-cts
+# flow/arf_top/grt.tcl routes once and allows what overflow is left, which the flow's own step does not. It runs
+# again only when the tree or its own inputs changed, so that the sign-off step of make signoff, which depends on
+# the whole chain, finds the routed top up to date instead of routing it a second time.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/arf_top/grt.tcl flow/arf_top/grt_layers.tcl \
+		flow/arf_top/htree_guides.tcl flow/constraints/arf_top_func.sdc
 	$(call TOP_RUN,grt.tcl)
+
+top-grt: top-cts
+	@$(MAKE) --no-print-directory $(TOP_RESULTS)/5_1_grt.odb
 
 # TOP_ROUTE_ITERATIONS stops the detailed router after that many passes, with whatever markers are left.
 TOP_ROUTE_ITERATIONS ?= 20
