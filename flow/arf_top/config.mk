@@ -71,6 +71,7 @@ export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_pre.tcl
+export STREAM_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_post.tcl
 
 # CLOCK TREE

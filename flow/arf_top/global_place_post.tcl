@@ -1,3 +1,3 @@
 source flow/arf_top/stream_nets.tcl
-hold_stream_nets 0
+release_stream_nets
 source flow/scripts/scan_stitch.tcl

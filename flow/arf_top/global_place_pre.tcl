@@ -1,2 +1,2 @@
 source flow/arf_top/stream_nets.tcl
-hold_stream_nets 1
+hold_stream_nets
