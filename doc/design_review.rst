@@ -6,7 +6,7 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it. The closure findings R-1 to R-12 at the end came
+run or script that covers it. The closure findings R-1 to R-13 at the end came
 later, from the routed databases and their sign-off runs.
 
 .. list-table::
@@ -371,4 +371,23 @@ that covers it and whether the fault is still open.
        placement and released after it. Placed on the same views, the top
        then reached +55.7 ps of setup slack after detailed placement.
      - ``make top-place``; ``runs/make_signoff_1.rst``
-     - open until a clean ``make signoff`` passes the top
+     - open until a clean ``make signoff`` passes the top. With the fix the
+       top was placed, routed and finished on the same build. Its first form
+       left the stream ports without port buffers (R-13), and the released
+       nets now get them from ``buffer_ports``
+   * - R-13
+     - Built from synthesis on the views of the fixed lane, the top's
+       release run fails setup by 25.6 ps at SS on the map link into lane
+       1, the clock slew of four ``alarm_dst_q`` registers (95.6 ps against
+       60 ps at TT), one data slew on the bridge's read path (0.321 ns
+       against 0.32 ns) and 896 stream ports without a port buffer. Flat
+       timing misses the map link by 14.7 ps.
+     - serious
+     - The port buffers come back with the stream nets' release after
+       global placement. The map link, the alarm clock slew and the bridge
+       slew are not fixed yet: the ECO swaps threshold flavours but does not
+       size the map's repair buffers, and the map entry's gated branch
+       launches 340 ps after the lane's tap.
+     - top sign-off run (slack, clocks, electrical), ``make flat-timing``;
+       ``runs/make_signoff_1.rst``
+     - open, in ``signoff/pending``

@@ -8,10 +8,12 @@ column that holds the AHB-Lite slave, the epoch timer and the mitigation map.
 The chip sees the ports given in the interface specification, a 1.2 GHz core
 clock, a 500 MHz fabric clock and a power grid that ends in M9 straps.
 
-The block is not signed off yet. The lane is signed off (``arf_lane_signoff_6``),
-and the top's open items are the closure findings R-7 and R-8 in the design
-review. Sizes below come from the frozen floorplan, and measured figures name
-the run that gave them, on the latest routed databases.
+The block is not signed off yet. Both levels passed sign-off on databases
+built stage by stage (``arf_lane_signoff_6`` and ``arf_top_signoff_4``), but
+the first ``make signoff`` from a clean checkout stopped on a lane setup miss
+and a placement fault at the top (closure findings R-11 and R-12). Sizes
+below come from the frozen floorplan, and measured figures name the run that
+gave them.
 
 Outline and pins
 ----------------

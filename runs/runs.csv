@@ -52,3 +52,9 @@ arf_top_eco_2,arf_top,eco,copy of the ECO database of arf_top_route_4 (runs A an
 arf_top_eco_3,arf_top,eco,b4043a1 (database of arf_top_route_5),8.0,0.0,8.7,,0,2887.7,"123 cells to LVT in two rounds and one slew driver; no wire changed; hold cells 3.38%; check-top-routed passes"
 flat_timing_4,both,flat,arf_lane_signoff_6 and arf_top_signoff_4,14.9,0.0,7.3,,,,"every class passes in func and shift at SS and FF; map link +15.4 ps; lane pin slews within the views' bounds; four sessions side by side in 2 min 45 s"
 arf_top_signoff_4,arf_top,signoff,database of arf_top_eco_3 with the views and GDS of arf_lane_eco_6,8.8,0.0,8.7,,0,2887.7,"SIGNOFF PASS: 29 checks pass; figures recorded in runs/signoff.csv; check-top-routed, scan-top and flat_timing_4 pass"
+make_signoff_1_lane,arf_lane,signoff,69bfc9a from a clean checkout,-11.2,-17.7,6.1,,0,4075.6,"first build of the lane with the committed flow; release run by hand after signoff refused --record beside --release; four stream inputs behind two HB4 hold cells with 73 to 81 ps of hold to spare at FF"
+make_signoff_1_top,arf_top,place,69bfc9a from a clean checkout,,,,,,,"timing-driven global placement stopped with RSZ-2008 (wire step options empty) on the port buffer input670 into u_lane1's rx_tdata pin; twice, deterministic"
+make_signoff_1b_lane,arf_lane,signoff,5797afb ECO and views on the base of make_signoff_1_lane,6.0,0.0,2.3,,0,4075.5,"SIGNOFF PASS with --release; the ECO shortened 10 hold buffers on failing setup paths; check-lane-routed and scan-lane pass"
+make_signoff_1b_top_eco,arf_top,eco,e3a710f from synthesis on the views of make_signoff_1b_lane,-25.3,-48.8,6.8,,0,2756.7,"placement held 1416 stream nets and completed; routed top -49.4 ps in the flow's report; 89 cells to LVT; three endpoints left on the bridge crossing into bridge_read_data; check-top-routed and scan-top pass"
+make_signoff_1b_top_signoff,arf_top,signoff,database of make_signoff_1b_top_eco with the views and GDS of make_signoff_1b_lane,-25.6,-49.2,6.4,,0,2756.7,"SIGNOFF FAIL with --release: setup on the map link into u_lane1, clock slew 95.6 ps on 4 alarm registers, one data slew, 896 stream ports without port buffers, record; check-top-routed, check-top-floorplan and scan-top pass"
+make_signoff_1b_flat,both,flat,make_signoff_1b_lane and make_signoff_1b_top_signoff,-14.7,-27.4,6.8,,,,"func SS setup on the map link into u_lane1; rx_* slew 61.4 ps against 50 ps; every hold class passes"

@@ -51,16 +51,50 @@ views (`arf_top_signoff_4`), and flat figures from `make flat-timing` on both ru
 
 ## Status
 
-The lane's `signoff run` (`arf_lane_signoff_6`) and the top's (`arf_top_signoff_4`) both end SIGNOFF PASS, and the
-project's own scripts pass on the same databases: the routed clock and layout checks, the scan flush of all 19 chains
-and flat timing in both modes at SS and FF. `signoff/pending` is empty. The top was rebuilt from synthesis on the
-lane's corrected views (`runs/arf_lane_views_1.rst`, `runs/arf_top_route_5.rst`), which closed its scan-link hold
-and the flat map link.
+The design is not signed off, and no release has been declared. The figures above come from databases built stage by
+stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass. `signoff/pending`
+is empty.
 
-The design is not yet signed off by the project's rule, which asks for one `make signoff` from a clean checkout that
-passes at both levels. That run has not been made, and the databases above were built stage by stage in one work
-tree. No release has been declared. `make handoff` wrote both levels' views from these databases and runs, and its
-manifest records SIGNOFF PASS at both levels (`runs/signoff_pass_4.rst`).
+The first `make signoff` from a clean checkout (commit 69bfc9a, `runs/make_signoff_1.rst`) built the lane from
+synthesis through its views in 6,120 s and then stopped on three faults:
+
+- The two sign-off steps were given `--record` beside `--release`, which `signoff` refuses.
+- The lane's release run, made by hand on the same build, missed setup by 11.2 ps at SS on four stream inputs, each
+  behind two HB4 hold cells with 73 to 81 ps of hold to spare at FF (review row R-11).
+- The top's timing-driven global placement stopped with RSZ-2008, an internal error of the resizer, on a port
+  buffer into a lane's rx pin (review row R-12).
+
+The lane's timing ECO now shortens hold cells on paths still short of setup, and the top's global placement holds
+the nets into the lanes' rx pins out of the resizer's reach. On the same build, continued with those fixes,
+the lane's release run passed (SIGNOFF PASS, setup +6.0 ps, hold +2.3 ps), and the top was placed, routed and
+finished without a stop, and passed its routed clock and layout checks and the scan flush of all 19 chains. The top's
+own release run failed on setup at SS (-25.6 ps on the map link into lane 1), on the clock slew of four alarm
+registers (95.6 ps against 60 ps at TT), on one data slew (0.321 ns against 0.32 ns) and on 896 stream ports without
+a port buffer, which the first RSZ-2008 fix had removed and which a later commit puts back. Flat timing missed
+setup by 14.7 ps on the same map link. These misses stand in `signoff/pending` (review row R-13). The build is not a
+clean one, since the lane's base stages come from commit 69bfc9a and everything after them from the fixed commits.
+
+`make handoff` wrote both levels' views from the stage-by-stage databases (`runs/signoff_pass_4.rst`). The next step
+is one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that holds every fix.
+
+## Known weaknesses
+
+- Core-domain skew is 90.9 ps at SS against the 100 ps limit (`arf_top_signoff_4`). Ordering the spine's chains
+  by clock branch did not reduce it in a useful way (92.2 ps before).
+- The DRT-1231 stops in the top's ECO were cured by routing again the nets whose wire is split on a global-route
+  grid line over their own pin. The router's loss of the pin was not observed directly, and no control run
+  rerouted four unrelated nets.
+- The lane's timing views are checked against flat timing for setup, hold and slew at the lane pins, but their
+  hold arcs and clock-to-output arcs were not compared pin by pin with the flat netlist.
+- The SRAM has a typical timing view only, so every figure on a path through an SRAM pin is an estimate.
+- The top's RSZ-2008 stop is an internal error of the resizer. The fix keeps the resizer off the nets that it
+  stopped on during global placement, and the cause inside the tool is not known.
+- After its shortening round the lane's ECO printed a worst setup of -929.0 ps on paths without hold buffers,
+  which had gone once parasitics were read again. It was not traced.
+- The lane's hold margin on the fixed build is +2.3 ps at FF (`rx_tuser[6]` into `u_window.dst_index[6]`), and flat
+  timing has read hold inside a block some picoseconds worse than the block alone.
+- `runs/signoff.csv` holds the figures of `arf_lane_signoff_6` and `arf_top_signoff_4`. A release run compares
+  with them, within 2% of each figure and 2% of the period for slack.
 
 ## RTL freeze
 
