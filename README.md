@@ -53,7 +53,7 @@ views (`arf_top_signoff_4`), and flat figures from `make flat-timing` on both ru
 
 The design is not signed off, and no release has been declared. The figures above come from databases built stage by
 stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass. `signoff/pending`
-is empty.
+holds the top's misses on the build that `make signoff` continued, described below.
 
 The first `make signoff` from a clean checkout (commit 69bfc9a, `runs/make_signoff_1.rst`) built the lane from
 synthesis through its views in 6,120 s and then stopped on three faults:
@@ -71,11 +71,15 @@ finished without a stop, and passed its routed clock and layout checks and the s
 own release run failed on setup at SS (-25.6 ps on the map link into lane 1), on the clock slew of four alarm
 registers (95.6 ps against 60 ps at TT), on one data slew (0.321 ns against 0.32 ns) and on 896 stream ports without
 a port buffer, which the first RSZ-2008 fix had removed and which a later commit puts back. Flat timing missed
-setup by 14.7 ps on the same map link. These misses stand in `signoff/pending` (review row R-13). The build is not a
-clean one, since the lane's base stages come from commit 69bfc9a and everything after them from the fixed commits.
+setup by 14.7 ps on the same map link. These misses stand in `signoff/pending` (review row R-13). The schedule's own
+top sign-off step began to route the finished top a second time, through a phony global-route target that is now a
+file target, so it was stopped and the top's sign-off run was made by hand with the target's own command. The build is
+not a clean one, since the lane's base stages come from commit 69bfc9a and everything after them from the fixed
+commits.
 
 `make handoff` wrote both levels' views from the stage-by-stage databases (`runs/signoff_pass_4.rst`). The next step
-is one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that holds every fix.
+is one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that holds every fix. A release run allows no
+open item, so each pending row must be fixed or shown to be gone first.
 
 ## Known weaknesses
 
