@@ -228,6 +228,20 @@ foreach pin [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::m
     lappend map_ends {*}[get_pins -of_objects [$pin instance] -filter "name == D"]
   }
 }
+proc nearest_gate {gates x y} {
+  set nearest ""
+  foreach gate $gates {
+    lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $gate]
+    }
+  }
+  return [lindex $nearest 1]
+}
+
+# Registers are grouped by their leaf net and by the gate nearest to each. One leaf net can reach registers
+# 90 um apart, and a single buffer at their centre gave its far register 96 ps of clock slew at TT.
 set candidates [dict create]
 foreach cell [get_fanin -to $map_ends -startpoints_only -flat -only_cells] {
   set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
@@ -238,7 +252,9 @@ foreach cell [get_fanin -to $map_ends -startpoints_only -flat -only_cells] {
   if {$worst eq "" || 1e12 * [$worst slack] > 100.0} {
     continue
   }
-  dict lappend candidates [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  set key [list [get_full_name [get_nets -of_objects $clock_pin]] [nearest_gate $gate_cells $x $y]]
+  dict lappend candidates $key $clock_pin
 }
 
 proc pin_arrival {pin corner} {
@@ -271,7 +287,8 @@ set delay_master [[ord::get_db] findMaster $::env(HTREE_DELAY_BUFFER)]
 set cluster 0
 set moved 0
 set launch_buffers {}
-dict for {leaf clock_pins} $candidates {
+dict for {key clock_pins} $candidates {
+  lassign $key leaf gate
   set x 0.0
   set y 0.0
   foreach clock_pin $clock_pins {
@@ -279,15 +296,8 @@ dict for {leaf clock_pins} $candidates {
     set x [expr {$x + $pin_x / double([llength $clock_pins])}]
     set y [expr {$y + $pin_y / double([llength $clock_pins])}]
   }
-  set nearest ""
-  foreach gate $gate_cells {
-    lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
-    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $gate]
-    }
-  }
-  lassign $nearest distance gate
+  lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+  set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
   set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
   set gate_arrival [pin_arrival $gate_clock slow]
   set movers {}
