@@ -386,6 +386,12 @@ proc larger_master {name} {
   return NULL
 }
 
+# Sign-off read one top pin at 321 ps against the kit's default limit of 320 ps, where this step had left no
+# driver over the limit by the flow's extraction and before the changed nets were routed again. Drivers are
+# therefore repaired to ECO_SLEW_MARGIN percent under the limit, which is set back afterwards, so the SDC
+# that the stage writes keeps it.
+set kit_slew_limit 320.0
+set_max_transition [expr {$kit_slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 set resized {}
 for {set round 1} {$round <= 4} {incr round} {
   set drivers [slew_drivers]
@@ -409,7 +415,8 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-puts "drivers over the slew limit: [llength [slew_drivers]]"
+puts "drivers over the slew limit less its margin: [llength [slew_drivers]]"
+set_max_transition $kit_slew_limit [current_design]
 
 # HOLD REPAIR
 # Each path still short of hold gets a delay cell in front of the last pin on it whose setup slack takes the
