@@ -334,6 +334,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   incr swapped_total $swapped
+  sta::find_requireds
   puts [format "threshold round %d: %d failing endpoints, %d cells swapped, setup %.1f ps" $round [llength $paths] \
     $swapped [sta::worst_slack -max]]
   if {!$swapped} {
@@ -507,6 +508,10 @@ for {set round 1} {$round <= $shorten_rounds} {incr round} {
     incr changed
   }
   incr shortened $changed
+  # After a swap the worst slack cache can read an endpoint on a changed net before its required time is
+  # updated: the lane's ECO printed -929.0 ps, the arrival at one window register's D pin, for a path with
+  # 159.9 ps to spare. The hold figures that choose the cells were not affected.
+  sta::find_requireds
   puts [format "shorter delay round %d: %d hold buffers on failing paths, %d shortened, setup %.1f ps" $round \
     [llength $candidates] $changed [sta::worst_slack -max]]
   if {!$changed} {
