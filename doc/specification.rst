@@ -93,8 +93,8 @@ same cycle in a delay register at the output. Both phases leave at L+9.
 =====  ================  ==================================================
 edge   odd phase         work
 =====  ================  ==================================================
-L+1    align             map lookup registered, signature field selected
-L+2    R                 SRAM read
+L+1    align             map group registered, signature field selected
+L+2    R                 SRAM read, map bit selected
 L+3    R+1               read data registered, epoch sampled
 L+4    R+2               stage A
 L+5    R+3               stage B, write-back, source count known
@@ -104,8 +104,9 @@ L+8    R+6               action
 L+9    R+7               verdict registered
 =====  ================  ==================================================
 
-The two spare cycles are kept for timing. One can go to a boundary register
-on ``map_active`` or a third signature stage if placement shows the need.
+The two spare cycles are kept for timing. One can go to a third signature
+stage if placement shows the need. The map lookup's second stage needs
+neither, since ``map_hit`` already waits in the delay line until L+8.
 
 Scrubber and post-reset clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,17 +53,7 @@ set clock_y [expr {$track_offset + round((($bottom + $top) / 2.0 - $track_offset
 place_pin -pin_name core_clk -layer M4 -location [list [expr {$right - $pin_length / 2}] $clock_y] \
   -pin_size [list $pin_length 0.024] -force_to_die_boundary
 
-# Each bit of the first map lookup stage selects among map_active[b], [b+64] up to [b+448], so those eight
-# pins sit side by side.
-set map {}
-for {set bit 0} {$bit < 64} {incr bit} {
-  for {set group 0} {$group < 8} {incr group} {
-    lappend map "map_active\[[expr {64 * $group + $bit}]\]"
-  }
-}
-if {[lsort $map] ne [lsort [ports_named map_active*]]} {
-  error "map_active is not 512 bits wide"
-}
+set map [ports_named map_active*]
 set control [ports_named {rst_n epoch_count* cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rvalid cfg_rdata* \
                           alarm_valid alarm_dst* scan_en scan_in* scan_out*}]
 set map_half [expr {[llength $map] / 2}]
