@@ -240,9 +240,9 @@ SS once setup uncertainty is taken.
      - 363 ps
      - the top's 375 ps and its port buffer and wire
    * - ``map_active`` in
-     - 300 ps
-     - -35 ps
-     - 508 ps
+     - 500 ps
+     - 0 ps
+     - 308 ps
      - map register and the wire to four lanes
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
        ``epoch_count``, ``rst_n`` in
@@ -271,9 +271,10 @@ The stream and verdict budgets follow from the top's own. The top's
 375 ps, both from the top's mean register arrival. Between the block's pin and
 the lane pin lie a port buffer and the wire across the edge strip, for which we
 planned 70 ps, which gives 330 + 70 = 400 ps and 375 + 70 = 445 ps. The
-``map_active`` budget of 300 ps leaves the lane 508 ps for its 512-to-1 lookup,
-nine AO22 levels of about 50 ps each at SS (first estimate from the kit's
-Liberty tables).
+``map_active`` budget of 500 ps leaves the lane 308 ps for the first stage of
+its map lookup, an 8-to-1 selection per bit that takes about 185 ps at SS from
+the pin to the group register (``runs/map_lookup_1.rst``). The rest is room
+for hold delay inside the lane.
 
 These derivations rest on the planned figures. The only measurement of the
 top's stream path so far is from its first clock tree on scratch lane views
@@ -289,13 +290,16 @@ worst, with the spine's registers, the top's reference, balanced 40 ps late.
 The spine balance now measures the H-tree as routed on M6 and M7, and the
 400 ps stands.
 
-The minimum delay of the map and spine inputs, -35 ps, comes from the same
-first top run. With 0 ps, the top's derate on both clock paths and its 10 ps
+The minimum delay of the spine inputs, -35 ps, comes from the same first top
+run. With 0 ps, the top's derate on both clock paths and its 10 ps
 of hold uncertainty left the links 25.2 ps short of hold before repair. The
 stream's minimum is measured: flat timing of the routed levels put its
 earliest data at the lanes' first cells 5.7 to 7.4 ps after the lane's mean
 register arrival at FF (run ``arf_lane_eco_2``), and the lane takes -15 ps,
-which leaves 20 ps for the spine's balance against the lanes. Hold on the
+which leaves 20 ps for the spine's balance against the lanes. The map takes
+0 ps, since its two-stage lookup gives no delay of its own to spend on hold
+and the lane's hold repair against -35 ps put up to three delay cells on a
+map pin (``runs/map_lookup_1.rst``). Hold on the
 spine-to-lane and lane-to-spine links is closed at the top, with flat timing,
 at FF.
 
@@ -453,8 +457,8 @@ are estimates:
   from the same view.
 
 The IR drop figures count each SRAM at the fixed 2.5 mW, not at the power of
-the view. The ``map_active`` lookup delay and the 70 ps for the top's port
-buffer and wire are planned figures, as stated above.
+the view. The 70 ps for the top's port buffer and wire is a planned figure,
+as stated above.
 
 What the chip must keep
 -----------------------

@@ -546,8 +546,8 @@ budget gives the part outside the lane.
      - 363 ps
      - 375 ps plus the same 70 ps
    * - ``map_active`` in
-     - 300 ps
-     - 508 ps
+     - 500 ps
+     - 308 ps
      - map register and the spread to the four lanes
    * - ``cfg_*``, ``epoch_*`` in, ``cfg_*``, ``alarm_*`` out
      - 400 ps
@@ -566,26 +566,35 @@ at SS in the typical case and up to 453 ps in the worst, with the spine's
 registers, the top's reference, balanced 40 ps late. The spine balance now
 measures the H-tree as routed on M6 and M7, and the 400 ps stands.
 
-Minimum input delays are -15 ps on the stream inputs, -35 ps on the map and
-spine inputs, and 0 ps on the outputs. The stream's figure is measured. Flat
+Minimum input delays are -15 ps on the stream inputs, -35 ps on the spine
+inputs, and 0 ps on the map and the outputs. The stream's figure is measured. Flat
 timing of the routed levels put the stream's earliest data at the lanes' first
 cells 5.7 to 7.4 ps after the lane's mean register arrival at FF, against the
 mean arrival of all the block's registers (run ``arf_lane_eco_2``). The
 -15 ps leaves 20 ps for the spine's balance against the lanes, its share of
-the skew budget. The map and spine inputs keep the -35 ps of the first top
-run, where the top's derate on both clock paths and its 10 ps of hold
-uncertainty left those links 25.2 ps short of hold. Hold on every link is
-checked at the top, with flat timing, at FF.
+the skew budget. The spine inputs keep the -35 ps of the first top run,
+where the top's derate on both clock paths and its 10 ps of hold uncertainty
+left those links 25.2 ps short of hold. The map takes 0 ps, as explained
+below. Hold on every link is checked at the top, with flat timing, at FF.
 
-``map_active`` gets the smallest outside budget because the lane needs the
-most time inside. The lookup is a 512-to-1 selection straight from the pins
-into a register, with no boundary register. That is log2 512 = 9 levels of
-2-to-1 selection. The kit has no multiplexer cell, and each level is an AO22
-with one-hot selects, decoded from ``dst_index`` a cycle ahead since ``tuser``
-arrives with beat 0. From the kit's Liberty tables an AO22x1 (RVT) takes about
-50 ps at SS with a 40 ps input slew and 3 fF load. The 9 levels then take
-about 450 ps of the 508 ps inside. At FF a level takes about 20 ps, which
-gives the lookup about 180 ps of minimum delay. That covers the hold requirement of
-the crossing, which is at most 70 ps of skew between spine and lane registers
-(the tap, lane and spine shares above) plus 10 ps of hold uncertainty. These
-per-level figures are first estimates.
+The map lookup takes two stages inside the verdict's delay line. At L+1 each
+of 64 group registers takes one of eight adjacent entries, picked by
+``dst_index[2:0]``, so a pin passes at most an 8-to-1 selection. At L+2 the
+registered ``dst_index[8:3]`` picks one group register into ``map_hit``, a
+whole cycle inside the lane. The first form, a 512-to-1 selection straight
+from the pins, took about 450 ps at SS and left the map link at the top 25.6
+ps short (``runs/make_signoff_1.rst``).
+
+The map's budgets follow from the measured lane. Its plain path from a pin to
+a group register (an input buffer, an AND and three AO or OA levels) takes
+about 185 ps at SS, and the group registers are clocked about 40 ps before
+the lane's mean register arrival. An outside budget of 500 ps therefore
+leaves the lane about 60 ps of setup slack for any hold delay, and gives the
+top room for the spine's gated map branch, which launches after the lanes'
+mean at SS, the register's clock-to-output and the wire to four lanes. The
+minimum is 0 ps. With -35 ps the lane's hold repair put up to three delay
+cells on a pin (70.9 ps of hold slack left at FF) and the slow view asked for
+up to 303 ps of setup at the pins, while at FF the spine's registers are
+clocked within 15 ps of the lanes' mean. Hold on the link is closed at the
+top. These figures come from the first build of the two-stage lookup
+(``runs/map_lookup_1.rst``).

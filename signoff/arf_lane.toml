@@ -28,7 +28,7 @@ output_ns = [0.0, 0.445]
 [[timing.port]]
 name = "map_active*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "cfg_*"

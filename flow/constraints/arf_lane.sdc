@@ -40,8 +40,13 @@ set_output_delay {*}$outside -max 445 [get_ports {vd_valid vd_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {vd_valid vd_data*}]
 
 # MITIGATION MAP
-set_input_delay {*}$outside -max 300 [get_ports map_active*]
-set_input_delay {*}$outside -min $early_margin [get_ports map_active*]
+# The lookup's first stage leaves about 185 ps at SS between the pins and the group registers, which sit
+# about 40 ps ahead of the mean arrival, so 500 ps outside leaves some 60 ps for hold delay inside. The map
+# has no early margin: with -35 ps the lane's hold repair put up to three delay cells on a pin and the view
+# asked for 303 ps of setup, while the spine's gated map branch launches after the lanes' mean at SS and
+# within 15 ps of it at FF. The top closes hold on this link.
+set_input_delay {*}$outside -max 500 [get_ports map_active*]
+set_input_delay {*}$outside -min 0 [get_ports map_active*]
 
 # SPINE LINKS
 set spine_inputs [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* epoch_count* rst_n}]
