@@ -6,7 +6,7 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it. The closure findings R-1 to R-13 at the end came
+run or script that covers it. The closure findings R-1 to R-14 at the end came
 later, from the routed databases and their sign-off runs.
 
 .. list-table::
@@ -384,10 +384,36 @@ that covers it and whether the fault is still open.
        timing misses the map link by 14.7 ps.
      - serious
      - The port buffers come back with the stream nets' release after
-       global placement. The map link, the alarm clock slew and the bridge
-       slew are not fixed yet: the ECO swaps threshold flavours but does not
-       size the map's repair buffers, and the map entry's gated branch
-       launches 340 ps after the lane's tap.
+       global placement. The four alarm registers hung on one buffer at the
+       centre of a leaf group that spans 93 um, so the tree step now groups
+       the registers that take an earlier clock by leaf net and by their
+       nearest clock gate. The ECO repairs slew drivers to 5% under the
+       limit (``ECO_SLEW_MARGIN``), since the flow's extraction and the
+       nets routed after it differ from sign-off's. The map link is taken
+       up by R-14.
      - top sign-off run (slack, clocks, electrical), ``make flat-timing``;
-       ``runs/make_signoff_1.rst``
-     - open, in ``signoff/pending``
+       ``runs/make_signoff_1.rst``, ``runs/map_lookup_1.rst``
+     - open until a clean ``make signoff`` passes the top. On the same
+       placement with the fixed tree step and ECO, and the earlier lane's
+       views, sign-off read clock slew 33.6 ps at TT, every data slew within its limit (the tightest 38.3
+       ps against 50 ps at a stream pin), every stream port behind a buffer
+       and setup +14.3 ps
+   * - R-14
+     - The map lookup, a 512-to-1 selection behind the ``map_active`` pins,
+       gave the lane's slow view 141 ps of setup at the pins, and the top
+       missed the map link by 25.6 ps at SS (flat timing by 14.7 ps).
+     - serious
+     - The lookup runs in two stages inside the verdict's delay line, an
+       8-to-1 selection by ``dst_index[2:0]`` at L+1 and the group by the
+       registered ``dst_index[8:3]`` at L+2, so latency and verdicts stay as
+       they are. The lane's map budgets are re-derived from the built lane:
+       500 ps outside and a minimum of 0 ps, since against -35 ps the lane's
+       hold repair put up to three delay cells on a pin and the view asked
+       for up to 303 ps of setup.
+     - both benches, three hand mutants in the new stages, the lane's view
+       and sign-off, the top's sign-off and flat timing;
+       ``runs/map_lookup_1.rst``
+     - open until a clean ``make signoff`` passes both levels. On the
+       first builds the lane ended SIGNOFF PASS, the view asks for at most
+       104.2 ps at the map pins, and the map link had +20.3 ps in the top's
+       sign-off and +89.6 ps in flat timing

@@ -58,3 +58,8 @@ make_signoff_1b_lane,arf_lane,signoff,5797afb ECO and views on the base of make_
 make_signoff_1b_top_eco,arf_top,eco,e3a710f from synthesis on the views of make_signoff_1b_lane,-25.3,-48.8,6.8,,0,2756.7,"placement held 1416 stream nets and completed; routed top -49.4 ps in the flow's report; 89 cells to LVT; three endpoints left on the bridge crossing into bridge_read_data; check-top-routed and scan-top pass"
 make_signoff_1b_top_signoff,arf_top,signoff,database of make_signoff_1b_top_eco with the views and GDS of make_signoff_1b_lane,-25.6,-49.2,6.4,,0,2756.7,"SIGNOFF FAIL with --release: setup on the map link into u_lane1, clock slew 95.6 ps on 4 alarm registers, one data slew, 896 stream ports without port buffers, record; check-top-routed, check-top-floorplan and scan-top pass"
 make_signoff_1b_flat,both,flat,make_signoff_1b_lane and make_signoff_1b_top_signoff,-14.7,-27.4,6.8,,,,"func SS setup on the map link into u_lane1; rx_* slew 61.4 ps against 50 ps; every hold class passes"
+map_lookup_1_lane_a,arf_lane,eco,f09da93 from synthesis,10.0,0.0,6.0,,,4159.8,"first two-stage lookup, map budgets 300 ps and -35 ps, by the flow's extraction; the slow view asks up to 303.4 ps of setup at the map pins"
+map_lookup_1_lane,arf_lane,signoff,3005c5b from the placement of map_lookup_1_lane_a,7.9,0.0,6.2,,0,4121.9,"SIGNOFF PASS without --release; map budgets 500 ps and 0 ps; the slow view asks at most 104.2 ps at the map pins; routed checks, floorplan check and scan flush pass"
+map_lookup_1_top_a,arf_top,signoff,"placement of make_signoff_1b with bb7c808, tree and ECO of 81f5293, views of make_signoff_1b_lane",14.3,0.0,4.9,,,2909.7,"slack, clocks, electrical and parasitics only: clock slew 33.6 ps at TT, no data slew over, every stream port buffered; four pending rows stale"
+map_lookup_1_top,arf_top,signoff,"placement of map_lookup_1_top_a, tree to ECO again on the views of map_lookup_1_lane",18.3,0.0,6.4,,,2899.1,"slack, clocks, electrical and parasitics only; map link +20.3 ps against the view (make_signoff_1: -25.6 ps); routed -29.7 ps on the bridge crossing before 75 threshold swaps"
+map_lookup_1_flat,both,flat,map_lookup_1_lane and map_lookup_1_top,18.3,0.0,6.4,,,,"every session passes; map link setup +89.6 ps at SS and hold +34.6 ps at FF; rx_* slew 40.5 ps against 50 ps"

@@ -15,8 +15,8 @@ top's cells and wires. The top's timing ECO (`arf_top_eco_3`) swaps threshold fl
 
 ## Targets and results
 
-Both levels end SIGNOFF PASS, on databases built step by step in a work tree (see Status below). Figures come from
-the runs named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing figure that involves it
+Both levels end SIGNOFF PASS, on databases built step by step in a work tree (see Status below), from the RTL before
+the map lookup took two stages (commit f09da93). Figures come from the runs named, recorded in `runs/`. The SRAM has a typical timing view only, so every timing figure that involves it
 rests on that view with a 10% derate. Lane figures come from `signoff run` on the lane of `arf_lane_eco_6`
 (`arf_lane_signoff_6`), top figures from `signoff run` on the top of `arf_top_eco_3`, which was built on that lane's
 views (`arf_top_signoff_4`), and flat figures from `make flat-timing` on both runs' netlists and extraction
@@ -52,34 +52,31 @@ views (`arf_top_signoff_4`), and flat figures from `make flat-timing` on both ru
 ## Status
 
 The design is not signed off, and no release has been declared. The figures above come from databases built stage by
-stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass. `signoff/pending`
-holds the top's misses on the build that `make signoff` continued, described below.
+stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass, from the RTL
+before the current one.
 
-The first `make signoff` from a clean checkout (commit 69bfc9a, `runs/make_signoff_1.rst`) built the lane from
-synthesis through its views in 6,120 s and then stopped on three faults:
+The first `make signoff` from a clean checkout (`runs/make_signoff_1.rst`) found that the committed flow did not
+rebuild those databases. Its faults were fixed one by one (review rows R-11 to R-13), and the top, rebuilt from
+synthesis, then failed its release run on the map link (-25.6 ps at SS), the clock slew of four alarm registers,
+one data slew and 896 stream ports without a port buffer.
 
-- The two sign-off steps were given `--record` beside `--release`, which `signoff` refuses.
-- The lane's release run, made by hand on the same build, missed setup by 11.2 ps at SS on four stream inputs, each
-  behind two HB4 hold cells with 73 to 81 ps of hold to spare at FF (review row R-11).
-- The top's timing-driven global placement stopped with RSZ-2008, an internal error of the resizer, on a port
-  buffer into a lane's rx pin (review row R-12).
+The map lookup now runs in two stages (review row R-14, `runs/map_lookup_1.rst`), and the lane's map budgets were
+re-derived from the built lane: 500 ps outside and a minimum of 0 ps. Synthesised and placed on the current RTL and
+taken from its tree on with those budgets, the lane ends SIGNOFF PASS (setup +7.9 ps, hold +6.2 ps) and passes its routed clock, floorplan and scan checks, and its
+slow view asks for at most 104.2 ps of setup at the map pins, against 141 ps before. The top's tree step now groups
+the registers that take an earlier clock for the map by their nearest clock gate, and the ECO repairs slew drivers
+to 5% under the limit. On the earlier top placement and the earlier lane's views, those fixes gave clock slew 33.6 ps
+at TT, every stream port buffered and setup +14.3 ps in sign-off's slack, clock and electrical checks.
 
-The lane's timing ECO now shortens hold cells on paths still short of setup, and the top's global placement holds
-the nets into the lanes' rx pins out of the resizer's reach. On the same build, continued with those fixes,
-the lane's release run passed (SIGNOFF PASS, setup +6.0 ps, hold +2.3 ps), and the top was placed, routed and
-finished without a stop, and passed its routed clock and layout checks and the scan flush of all 19 chains. The top's
-own release run failed on setup at SS (-25.6 ps on the map link into lane 1), on the clock slew of four alarm
-registers (95.6 ps against 60 ps at TT), on one data slew (0.321 ns against 0.32 ns) and on 896 stream ports without
-a port buffer, which the first RSZ-2008 fix had removed and which a later commit puts back. Flat timing missed
-setup by 14.7 ps on the same map link. These misses stand in `signoff/pending` (review row R-13). The schedule's own
-top sign-off step began to route the finished top a second time, through a phony global-route target that is now a
-file target, so it was stopped and the top's sign-off run was made by hand with the target's own command. The build is
-not a clean one, since the lane's base stages come from commit 69bfc9a and everything after them from the fixed
-commits.
+The top was then taken through its tree, routing and ECO again on the new lane's views, from the same placement. In
+sign-off's slack, clock and electrical checks it reads setup +18.3 ps at SS, the map link +20.3 ps (-25.6 ps before),
+hold +6.4 ps at FF, clock slew 31.6 ps at TT and no data slew over its limit, and flat timing across both levels passes in every mode and corner, with
+the map link at +89.6 ps. The rest of the top's sign-off was not run on that build, and none of these builds comes
+from one commit and an empty `build/`.
 
-`make handoff` wrote both levels' views from the stage-by-stage databases (`runs/signoff_pass_4.rst`). The next step
-is one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout that holds every fix. A release run allows no
-open item, so each pending row must be fixed or shown to be gone first.
+The next step is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of the current commit, and then a
+release run of the commit that holds its record. `signoff/pending` is empty, since nothing is failing under any of
+its earlier rows on these builds, but the top's DRC, LVS, IR and routed checks have not been run on them.
 
 ## Known weaknesses
 
@@ -93,17 +90,19 @@ open item, so each pending row must be fixed or shown to be gone first.
 - The SRAM has a typical timing view only, so every figure on a path through an SRAM pin is an estimate.
 - The top's RSZ-2008 stop is an internal error of the resizer. The fix keeps the resizer off the nets that it
   stopped on during global placement, and the cause inside the tool is not known.
-- After its shortening round the lane's ECO printed a worst setup of -929.0 ps on paths without hold buffers,
-  which had gone once parasitics were read again. It was not traced.
-- The lane's hold margin on the fixed build is +2.3 ps at FF (`rx_tuser[6]` into `u_window.dst_index[6]`), and flat
-  timing has read hold inside a block some picoseconds worse than the block alone.
+- The lane ECO removes surplus hold buffers before it adds its own delay cells, and a cell that it adds at a
+  register's D pin can leave the input-side cells with room to spare (70.9 ps at FF on a map pin of the first
+  two-stage build). No second removal pass follows.
+- The top's placement used for the two-stage trials was made on the earlier lane's views.
+- The lane's hold margin is +6.2 ps (`runs/map_lookup_1.rst`), and flat timing has read hold inside a block some
+  picoseconds worse than the block alone.
 - `runs/signoff.csv` holds the figures of `arf_lane_signoff_6` and `arf_top_signoff_4`. A release run compares
   with them, within 2% of each figure and 2% of the period for slack.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4fc12fc, the last change under `rtl/`. From here an RTL change needs a reason from a
-report, a review or a failing test. The freeze fixes these outlines, which the locked limits hold as goals on the die
+The RTL was frozen at commit 4fc12fc. From there an RTL change needs a reason from a report, a review or a failing
+test. One has been made since: the map lookup in two stages (commit f09da93), for the reason in review row R-14. The freeze fixes these outlines, which the locked limits hold as goals on the die
 area:
 
 | level | outline | growth slack |
