@@ -416,6 +416,57 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# A driver still over after the resizing rounds has a long wire to some of its loads. On the make_signoff_2
+# lane one INVx13 drove 52 loads, most of them 55 to 68 um away, and sign-off read 331 ps at FF at the far
+# end with the driver's own slew at 21 ps. The loads over the target take a buffer of their own at their
+# centre, which is legalised and routed with the other new cells.
+set split_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+set split 0
+foreach inst [slew_drivers] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [is_fixed_net $net]} {
+      continue
+    }
+    set sta_net [get_nets -of_objects [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
+    set target [expr {$kit_slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    set far {}
+    set x_sum 0
+    set y_sum 0
+    foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+      if {[get_property $load slew_max] <= $target || [[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      lappend far $load
+      incr x_sum $x
+      incr y_sum $y
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set x [expr {double($x_sum) / [llength $far] / $dbu}]
+    set y [expr {double($y_sum) / [llength $far] / $dbu}]
+    puts [format "slew: %s drives %d loads over %.0f ps, buffer at (%.1f, %.1f)" [$inst getName] [llength $far] \
+      $target $x $y]
+    insert_buffer -buffer_cell $split_buffer -net $sta_net -load_pins $far \
+      -buffer_name slew_split -net_name slew_split_net -location [list $x $y]
+    incr split
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match slew_split* [$inst getName]] && $inst ni $resized} {
+    lappend resized $inst
+  }
+}
+puts "slew drivers split: $split"
+if {$split} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source/6_final.spef
+  }
+}
 puts "drivers over the slew limit less its margin: [llength [slew_drivers]]"
 set_max_transition $kit_slew_limit [current_design]
 
