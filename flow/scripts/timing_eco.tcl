@@ -456,7 +456,7 @@ foreach inst [slew_drivers] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match slew_split* [$inst getName]] && $inst ni $resized} {
+  if {[string match slew_split* [lindex [split [$inst getName] /] end]] && $inst ni $resized} {
     lappend resized $inst
   }
 }
