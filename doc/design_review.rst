@@ -6,7 +6,7 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it. The closure findings R-1 to R-14 at the end came
+run or script that covers it. The closure findings R-1 to R-16 at the end came
 later, from the routed databases and their sign-off runs.
 
 .. list-table::
@@ -417,3 +417,29 @@ that covers it and whether the fault is still open.
        first builds the lane ended SIGNOFF PASS, the view asks for at most
        104.2 ps at the map pins, and the map link had +20.3 ps in the top's
        sign-off and +89.6 ps in flat timing
+   * - R-15
+     - The first recorded clean run's lane fails sign-off's electrical
+       check at FF: 15 loads of one net in comparator 1 at up to 331 ps
+       against 320 ps. The INVx13 that drives its 52 loads, most of them 55
+       to 68 um away, has 21 ps at its own pin, and the ECO had already
+       taken it to the kit's largest inverter.
+     - serious
+     - A driver still over the target after the ECO's resizing rounds has
+       its loads over the target split off onto a BUFx4 at their centre,
+       legalised and routed with the ECO's other new cells.
+     - the lane's sign-off (electrical); ``runs/make_signoff_2.rst``
+     - open until a clean ``make signoff`` passes the lane. On a copy of
+       the failing lane's routed base the ECO split 33 loads and left no
+       driver over its target
+   * - R-16
+     - Compared pin by pin with flat timing, the lane's views are
+       optimistic for hold at every constrained lane output, by 16.9 to
+       24.1 ps at FF and up to 40.6 ps at SS, since each output arc follows
+       the latest path and serves both checks.
+     - serious
+     - None yet. Hold across the lane edge is closed by flat timing, which
+       passes, and the top's own sign-off and the hand-off views carry the
+       optimism. ``make view-compare`` fails until the views' output arcs
+       hold the earliest path for hold.
+     - ``make view-compare``; ``runs/view_compare_1.rst``
+     - open

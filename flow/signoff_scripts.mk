@@ -140,3 +140,48 @@ flat-timing-selftest: $(FLAT_PLACED)/arf_top.spef $(FLAT_PLACED)/arf_lane.spef
 signoff-scripts: scan-lane scan-top flat-timing
 
 signoff-scripts-selftest: scan-selftest flat-timing-selftest
+
+# VIEW COMPARISON
+# The lane's Liberty views against flat timing, pin by pin: func at SS for setup and at FF for hold, and shift
+# at FF. Each style of each scenario is its own single-threaded session.
+VIEW_WORK        = build/view_compare
+VIEW_LANE_VIEWS ?= $(LANE_VIEWS)
+VIEW_SCENARIOS   = func_slow func_fast shift_fast
+VIEW_SESSIONS   ?= 4
+VIEW_STA         = sta -no_init -no_splash -exit -threads 1
+
+# A view slack may exceed the flat one by 2 ps, a judgement and not a derived figure. The view holds each
+# check as one value and each clock-to-output arc as a table over seven loads, and the top reduces the wire
+# behind a lane pin to an effective capacitance, where the flat netlist times the lane's own wire.
+VIEW_TOLERANCE = 2
+
+# The flat sessions take several times longer, so they are listed first and start first.
+VIEW_TABLES = $(foreach style,flat view,$(foreach scenario,$(VIEW_SCENARIOS),$(VIEW_WORK)/$(scenario)_$(style)/pins.txt))
+view_word = $(word $(1),$(subst _, ,$(2)))
+
+.PHONY: view-compare view-compare-selftest view-compare-force
+
+$(VIEW_WORK)/%/pins.txt: view-compare-force
+	@mkdir -p $(@D)
+	@echo "view compare: $* session, log in $(@D)/sta.log"
+	@$(call flat_inputs,$(call view_word,1,$*),$(call view_word,2,$*),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),\
+		$(FLAT_TOP_SPEF_$(call view_word,2,$*)),$(FLAT_LANE_SPEF_$(call view_word,2,$*)),1,$(@D)) \
+		VIEW_STYLE=$(call view_word,3,$*) VIEW_TABLE=$@ \
+		VIEW_LANE_LIBERTY=$(VIEW_LANE_VIEWS)/arf_lane_$(call view_word,2,$*).lib \
+		$(VIEW_STA) tests/flat/view_compare.tcl > $(@D)/sta.log 2>&1 || \
+		{ grep -E '^(FAIL|Error)' $(@D)/sta.log; echo "view compare: $* session failed"; exit 1; }
+
+# Every scenario is compared even when a session failed, and a missing table fails its comparison.
+view-compare:
+	@mkdir -p $(VIEW_WORK); rm -f $(VIEW_TABLES); \
+	$(MAKE) --no-print-directory -k -j $(VIEW_SESSIONS) $(VIEW_TABLES); failed=$$?; \
+	for scenario in $(VIEW_SCENARIOS); do \
+		$(PYTHON) tests/flat/view_compare.py --view $(VIEW_WORK)/$${scenario}_view/pins.txt \
+			--flat $(VIEW_WORK)/$${scenario}_flat/pins.txt --tolerance $(VIEW_TOLERANCE) \
+			> $(VIEW_WORK)/$$scenario.txt 2>&1 || failed=1; \
+		cat $(VIEW_WORK)/$$scenario.txt; echo; \
+	done; \
+	exit $$failed
+
+view-compare-selftest:
+	$(PYTHON) tests/flat/view_compare_selftest.py

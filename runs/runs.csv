@@ -63,3 +63,5 @@ map_lookup_1_lane,arf_lane,signoff,3005c5b from the placement of map_lookup_1_la
 map_lookup_1_top_a,arf_top,signoff,"placement of make_signoff_1b with bb7c808, tree and ECO of 81f5293, views of make_signoff_1b_lane",14.3,0.0,4.9,,,2909.7,"slack, clocks, electrical and parasitics only: clock slew 33.6 ps at TT, no data slew over, every stream port buffered; four pending rows stale"
 map_lookup_1_top,arf_top,signoff,"placement of map_lookup_1_top_a, tree to ECO again on the views of map_lookup_1_lane",18.3,0.0,6.4,,,2899.1,"slack, clocks, electrical and parasitics only; map link +20.3 ps against the view (make_signoff_1: -25.6 ps); routed -29.7 ps on the bridge crossing before 75 threshold swaps"
 map_lookup_1_flat,both,flat,map_lookup_1_lane and map_lookup_1_top,18.3,0.0,6.4,,,,"every session passes; map link setup +89.6 ps at SS and hold +34.6 ps at FF; rx_* slew 40.5 ps against 50 ps"
+map_lookup_1_top_rest,arf_top,signoff,database of map_lookup_1_top,,,,,0,2899.1,"the checks other than slack, clocks, electrical and parasitics: routing, LVS, power, IR 1.09%, gate simulation and DRC pass; goals failed only for the bench figures left out"
+make_signoff_2a_lane,arf_lane,signoff,833f3b4 from an empty build,11.6,0.0,6.4,,0,4149.6,"SIGNOFF FAIL on electrical: 15 loads of one comparator net at up to 331 ps at FF, its driver at the largest inverter; every other check passes"

@@ -52,31 +52,23 @@ views (`arf_top_signoff_4`), and flat figures from `make flat-timing` on both ru
 ## Status
 
 The design is not signed off, and no release has been declared. The figures above come from databases built stage by
-stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass, from the RTL
-before the current one.
+stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass, from the RTL before
+the current one.
 
 The first `make signoff` from a clean checkout (`runs/make_signoff_1.rst`) found that the committed flow did not
-rebuild those databases. Its faults were fixed one by one (review rows R-11 to R-13), and the top, rebuilt from
-synthesis, then failed its release run on the map link (-25.6 ps at SS), the clock slew of four alarm registers,
-one data slew and 896 stream ports without a port buffer.
+rebuild those databases. Its faults were fixed one by one (review rows R-11 to R-13), and the map lookup now runs in
+two stages (R-14, `runs/map_lookup_1.rst`). On development builds of the current RTL the lane ended SIGNOFF PASS, and
+the top, taken from its tree on over the new lane's views, passed sign-off's slack, clock and electrical checks with
+the map link at +20.3 ps, and its DRC, LVS, IR, power and gate simulation checks (IR 1.09%).
 
-The map lookup now runs in two stages (review row R-14, `runs/map_lookup_1.rst`), and the lane's map budgets were
-re-derived from the built lane: 500 ps outside and a minimum of 0 ps. Synthesised and placed on the current RTL and
-taken from its tree on with those budgets, the lane ends SIGNOFF PASS (setup +7.9 ps, hold +6.2 ps) and passes its routed clock, floorplan and scan checks, and its
-slow view asks for at most 104.2 ps of setup at the map pins, against 141 ps before. The top's tree step now groups
-the registers that take an earlier clock for the map by their nearest clock gate, and the ECO repairs slew drivers
-to 5% under the limit. On the earlier top placement and the earlier lane's views, those fixes gave clock slew 33.6 ps
-at TT, every stream port buffered and setup +14.3 ps in sign-off's slack, clock and electrical checks.
+The recorded clean run, `make signoff SIGNOFF_FLAGS=--record` (`runs/make_signoff_2.rst`), failed its first attempt
+on commit 833f3b4 at the lane's electrical check: one net in comparator 1 reached 331 ps at FF against 320 ps, with
+its driver already at the kit's largest inverter. The ECO now splits the loads of such a driver onto a buffer of
+their own (R-15), and the run was started again from an empty `build/` on the commit that holds that fix. Its
+progress and verdicts are recorded in the same file.
 
-The top was then taken through its tree, routing and ECO again on the new lane's views, from the same placement. In
-sign-off's slack, clock and electrical checks it reads setup +18.3 ps at SS, the map link +20.3 ps (-25.6 ps before),
-hold +6.4 ps at FF, clock slew 31.6 ps at TT and no data slew over its limit, and flat timing across both levels passes in every mode and corner, with
-the map link at +89.6 ps. The rest of the top's sign-off was not run on that build, and none of these builds comes
-from one commit and an empty `build/`.
-
-The next step is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of the current commit, and then a
-release run of the commit that holds its record. `signoff/pending` is empty, since nothing is failing under any of
-its earlier rows on these builds, but the top's DRC, LVS, IR and routed checks have not been run on them.
+A pin-by-pin comparison of the lane's views with flat timing (`make view-compare`, `runs/view_compare_1.rst`) found
+the views optimistic for hold at every lane output (R-16). Flat timing, which times the assembled design, passes hold.
 
 ## Known weaknesses
 
@@ -85,15 +77,21 @@ its earlier rows on these builds, but the top's DRC, LVS, IR and routed checks h
 - The DRT-1231 stops in the top's ECO were cured by routing again the nets whose wire is split on a global-route
   grid line over their own pin. The router's loss of the pin was not observed directly, and no control run
   rerouted four unrelated nets.
-- The lane's timing views are checked against flat timing for setup, hold and slew at the lane pins, but their
-  hold arcs and clock-to-output arcs were not compared pin by pin with the flat netlist.
 - The SRAM has a typical timing view only, so every figure on a path through an SRAM pin is an estimate.
 - The top's RSZ-2008 stop is an internal error of the resizer. The fix keeps the resizer off the nets that it
   stopped on during global placement, and the cause inside the tool is not known.
 - The lane ECO removes surplus hold buffers before it adds its own delay cells, and a cell that it adds at a
   register's D pin can leave the input-side cells with room to spare (70.9 ps at FF on a map pin of the first
   two-stage build). No second removal pass follows.
-- The top's placement used for the two-stage trials was made on the earlier lane's views.
+- The lane's views are optimistic for hold at every constrained lane output, by 16.9 to 24.1 ps at FF and up to
+  40.6 ps at SS (`runs/view_compare_1.rst`, R-16). Each output arc follows the latest path and serves both checks.
+  The top's own hold sign-off and the hand-off views carry this, and only flat timing times those paths whole.
+  `make view-compare` fails on them. At SS the stream inputs also fail it on hold by up to 10.2 ps, mostly because
+  the top's reference arrival differs by 14.0 ps between the views and the flat netlist.
+- The lane's views list `VDD` and `VSS` as plain input pins, not power pins.
+- A net's slew after routing depends on the placement: the lane placed under the new map budgets had one long net
+  that no resizing could repair (R-15), where the development lane had none. The ECO's load split was tried on a
+  copy of that lane only.
 - The lane's hold margin is +6.2 ps (`runs/map_lookup_1.rst`), and flat timing has read hold inside a block some
   picoseconds worse than the block alone.
 - `runs/signoff.csv` holds the figures of `arf_lane_signoff_6` and `arf_top_signoff_4`. A release run compares
@@ -134,6 +132,7 @@ checks.
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts, with each step's verdict and wall time in `build/signoff/status` |
 | `make checks` | floorplan, clock-tree and routed-layout targets of both levels |
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
+| `make view-compare` | the lane's views against flat timing, pin by pin, on sign-off's netlists and extraction (not part of `make signoff`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
 
 `build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and
