@@ -68,8 +68,15 @@ TOP_ROUTE_ARGS = $(if $(TOP_ROUTE_ITERATIONS),DETAILED_ROUTE_ARGS='-droute_end_i
 top-route: top-grt
 	$(TOP_FLOW) $(TOP_ROUTE_ARGS) route
 
-top-final: top-route
+# The flow's GDS merge depends on a phony check, so its finish target merges again at every call and leaves a
+# newer GDS behind. The finished top is a file target too, so that the sign-off step, which walks the whole
+# chain, does not run the ECO a second time (make_signoff_2 did, while the routed checks read its database).
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) $(TOP_ROUTE_ARGS) route
 	$(TOP_FLOW) finish
+
+top-final: top-grt
+	@$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
 
 # TIMING ECO
 # The routed top's last setup and slew misses are mended on a flow variant of its own, which checks, sign-off
