@@ -6,7 +6,7 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it. The closure findings R-1 to R-16 at the end came
+run or script that covers it. The closure findings R-1 to R-17 at the end came
 later, from the routed databases and their sign-off runs.
 
 .. list-table::
@@ -443,3 +443,17 @@ that covers it and whether the fault is still open.
        hold the earliest path for hold.
      - ``make view-compare``; ``runs/view_compare_1.rst``
      - open
+   * - R-17
+     - Built from synthesis on the first recorded clean run's lane views,
+       the top reads -123.6 ps at global route and -141.7 ps routed, on
+       ``epoch_count[5]``: one BUFx2 drives 111 um of wire up the spine
+       column to the north lanes' pins, 574 ps of slew at the far end. The
+       ECO's resizing leaves -68.2 ps.
+     - serious
+     - The top's global-route step repairs slew and setup on global-route
+       parasitics before its hold repair, with the stream nets and, for
+       the setup repair, the hold cells held as they are.
+     - the top's global route and sign-off; ``runs/make_signoff_2.rst``
+     - open until a clean ``make signoff`` passes the top. On a copy of
+       that top's tree, global route read +31.7 ps of setup and +15.0 ps
+       of hold after the repairs

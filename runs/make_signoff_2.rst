@@ -1,0 +1,224 @@
+Recorded make signoff from a clean checkout
+===========================================
+
+``make signoff SIGNOFF_FLAGS=--record`` runs the whole sign-off from an
+empty ``build/``: the lane from synthesis to its views, the lane's sign-off,
+the top from synthesis to its ECO, the top's sign-off, the routed clock and
+layout checks of both levels, both scan flushes and flat timing. With
+``--record`` each level's run writes its figures to ``runs/signoff.csv``,
+which a later release run compares against. Each attempt below was a fresh
+clone of the named commit with ``build/`` linked to a new, empty folder
+under ``/var/cache``, started detached.
+
+Before the run
+--------------
+
+The top of ``map_lookup_1_top`` had been through sign-off's parasitic,
+slack, clock and electrical checks only. While the first attempt built its
+lane, the other checks ran on it with its lane's views (``signoff run
+signoff/arf_top.toml --only ...`` on 6 jobs, with ``-D`` for the four
+database paths), in 3,112 s::
+
+    PASS  routing      6 of 6 items passed, 586 s
+    PASS  lvs          7 of 7 items passed, 722 s
+    PASS  power        4 of 4 items passed, 948 s
+    PASS  ir           2 of 2 items passed, 1151 s
+    PASS  gatesim      24 of 24 items passed, 1428 s
+    PASS  drc          3 of 3 items passed, 3112 s
+
+Placement, size, design, structure, grid, equivalence, macros, corners,
+crossings, constraints, exceptions, SDC and levels passed too. IR drop was
+1.09% (7.6 mV), DRC 0 and power 171.9 mW. The goals check failed only
+because the bench was not in the list, so its two figures were missing.
+
+First attempt, commit 833f3b4
+-----------------------------
+
+Started at 07:23:05. The lane failed sign-off on one slew, so the attempt
+was left to finish the top for what it could show, at the lowest
+scheduling priority once the second attempt had started (see below).
+
+.. list-table:: steps of the first attempt (``build/signoff/status``)
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - wall time
+   * - four-state
+     - PASS
+     - 3 s
+   * - lane-views
+     - PASS
+     - 6,184 s
+   * - lane-signoff
+     - FAIL
+     - 1,958 s
+   * - floorplan
+     - PASS
+     - 35 s
+   * - top-eco
+     - PASS
+     - 7,441 s
+   * - top-signoff
+     - stopped
+     - see below
+   * - checks
+     - PASS
+     - 426 s
+   * - scan-lane
+     - PASS
+     - 180 s
+   * - scan-top
+     - PASS
+     - 783 s
+   * - flat-timing
+     - not run
+     -
+
+The lane's sign-off, on 4 jobs::
+
+    FAIL  electrical   11 of 13 items passed, 813 s
+            fail slew/func/FF: 15 pins over; worst u_signature.g_comparator[1].u_comparator/_2662_/C 0.331 ns (at most 0.32), ...
+            fail slew/shift/FF: 15 pins over; ...
+    SIGNOFF FAIL arf_lane (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +11.6 ps at SS, hold +6.4 ps at FF, DRC 0,
+LVS, IR 0.62%, mutants 28 of 30 and 16 of 20, lines 98.76% and branches
+97.95%.
+
+The 15 pins are loads of one net in comparator 1, ``_0336_``, driven by
+``_2462_``. Read in an OpenSTA session on sign-off's own database and
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - driver output slew
+     - 35.5 ps
+     - 21.2 ps
+   * - worst load slew (``_2662_/C``)
+     - 307.3 ps
+     - 331.0 ps
+
+The driver sits at (13, 36) um and drives 52 loads, most of them in two
+groups 55 to 68 um away near y = 90 to 104 um (47 OA211 and AO21 pins and
+five buffers of the placement's repair). The slew at the far end is the
+wire's. The ECO saw the driver: it swapped it from INVx8 in LVT through SLVT
+and INVx11 to INVx13, the largest inverter of the kit, and then reported
+``drivers over the slew limit less its margin: 1``, with nothing more it
+could do. The net is placement-dependent. The development lane of
+``runs/map_lookup_1.rst`` was placed under the old map budgets and had no
+such net, and this lane, placed under the new ones, does.
+
+Fix (commits 54967e2 and a209fea): a driver still over the target after
+the ECO's resizing rounds has its loads over the target split off onto a
+BUFx4 at their centre, which is legalised and routed with the ECO's other
+new cells. The ECO was run on a copy of this attempt's routed lane (4
+threads, so its routing is not the clean run's). The first version split 33
+loads onto a buffer at (15.4, 101.4) um and left no driver over the target,
+but the buffer was not among the cells to legalise, since it is named
+inside the driver's hierarchy, and the flow's report stopped::
+
+    [WARNING PSM-0039] Unconnected instance u_signature.g_comparator\[1\].u_comparator/slew_split7175/VDD at location (15.623um, 101.704um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The buffer sat at y = 101.434 um, between the rows at 101.250 and 101.520
+um. a209fea finds it by the last part of its name. Run again on the same copy,
+the ECO split the same 33 loads, the buffer was legalised, the router
+finished with 0 markers and the report passed its supply check. Sign-off's
+parasitic, electrical, slack, LVS and routing checks on that copy (``--only``,
+4 jobs) passed, with no slew over the limit in any mode or corner (the worst
+303.6 ps at FF, on ``u_signature.g_comparator[0].u_comparator/_4497_/A2``),
+setup +11.6 ps and hold +5.3 ps.
+
+The top of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from synthesis on the first attempt's lane views, from
+09:06 on 11 threads, and at the lowest priority from 10:00. Its placement
+read +19.0 ps after detailed placement (``runs/map_lookup_1.rst``: +51.6 ps
+on the earlier lane's views). Global route read -123.6 ps, and the routed
+top -141.7 ps, on the epoch count into lane 0::
+
+    place5570/Y (BUFx2_ASAP7_75t_L)     59.62 fF   296.22   73.41   658.31
+    place5569/A (BUFx2_ASAP7_75t_L)               574.35  184.48   842.79
+    u_lane0/epoch_count[5] (arf_lane)                               952.65
+    library setup time                            -163.58           810.93
+    slack                                                         -141.71
+
+``place5570`` sits in the spine column at (139.6, 73.0) um and
+``place5569`` at (139.6, 184.5) um beside the north lanes' pins, so one
+BUFx2 drives 111 um of wire. The top's global-route step repaired hold only,
+so nothing between placement and the ECO looked at that slew. The ECO swapped
+61 cells to a faster flavour and resized four slew drivers through all
+their sizes (``place5570`` to BUFx5), left ``drivers over the slew limit
+less its margin: 4`` and its own timing at -68.2 ps (TNS -160.9 ps). The
+step ended PASS, since the flow has no bar on the ECO's result; sign-off
+would have failed it.
+
+Fix (commit 21e63be): the top's global-route step repairs slew and setup on
+global-route parasitics before its hold repair, as the lane's does, with the
+stream nets held as they are (RSZ-2008, R-12) and the hold cells held
+through the setup repair. A first form that also held the hold cells through
+``repair_design`` stopped with RSZ-3006 (``Load pin 'hold_scan_link_24/A' is
+dont_touch``). On a copy of this top's tree, on 6 threads, global route then
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the fix
+     - with the fix
+   * - setup at global route, first pass
+     - -123.6 ps
+     - -123.6 ps
+   * - slew repair
+     - none
+     - 151 slews found, 276 buffers in 147 nets, 14 cells resized
+   * - setup repair
+     - none
+     - 13 endpoints, 1 buffer, 16 cells resized (15 to a faster flavour)
+   * - setup after the repairs
+     - -123.6 ps
+     - +31.7 ps
+   * - hold buffers at global route
+     - 401
+     - 402
+   * - setup and hold after the hold repair
+     - -123.6 ps, +13.8 ps
+     - +31.7 ps, +15.0 ps
+
+That copy was then routed on 8 threads. TOPFIX_ROUTE
+
+The routed checks, the top's floorplan check and both scan flushes ran on
+this top and passed: top skew 86.0 ps at SS and 70.3 ps at FF with SRAM pins,
+insertion 432.1 ps, tap arrivals within 3.8 ps, hold cells 3.62% (top) and
+6.04% (lane), SLVT 0% and 0.62%, the H-tree on M6 (40.2 um) and M7 (254.3
+um), lane insertion 263.1 ps and lane skew 48.9 ps, and 19 of 19 scan
+chains flushed.
+
+The sign-off step then began by running the top's ECO a second time. The
+flow's finish target merges the GDS again at every call, since its merge
+depends on a phony check, and the step walks the whole chain, so the ECO saw
+a newer base GDS while the routed checks were reading its database. The
+attempt was stopped there at 11:35, and flat timing did not run. Fix (commit
+741b1ab): the finished base is a file target of its own; on a copy of this
+build with the change, ``make top-eco`` found every stage up to date.
+
+Second attempt, commit 54967e2
+------------------------------
+
+Started at 09:57:30 and stopped after 20 min, in the lane's
+synthesis and placement, once the ECO on the copy had shown that the split
+buffer was not legalised.
+
+Third attempt, commit a209fea
+-----------------------------
+
+Started at 10:17:18 on a new clone and a new, empty ``build/``.
+
+ATTEMPT3

@@ -61,11 +61,20 @@ two stages (R-14, `runs/map_lookup_1.rst`). On development builds of the current
 the top, taken from its tree on over the new lane's views, passed sign-off's slack, clock and electrical checks with
 the map link at +20.3 ps, and its DRC, LVS, IR, power and gate simulation checks (IR 1.09%).
 
-The recorded clean run, `make signoff SIGNOFF_FLAGS=--record` (`runs/make_signoff_2.rst`), failed its first attempt
-on commit 833f3b4 at the lane's electrical check: one net in comparator 1 reached 331 ps at FF against 320 ps, with
-its driver already at the kit's largest inverter. The ECO now splits the loads of such a driver onto a buffer of
-their own (R-15), and the run was started again from an empty `build/` on the commit that holds that fix. Its
-progress and verdicts are recorded in the same file.
+The recorded clean run, `make signoff SIGNOFF_FLAGS=--record` (`runs/make_signoff_2.rst`), has not yet passed.
+Its first attempt, on commit 833f3b4, showed three faults of the committed flow:
+
+- The lane failed sign-off's electrical check: one net in comparator 1 reached 331 ps at FF against 320 ps, with its
+  driver already at the kit's largest inverter. The ECO now splits the loads of such a driver onto a buffer of their
+  own (R-15).
+- The top, built from synthesis, read -123.6 ps at global route on a 111 um spine net behind one BUFx2, and its ECO
+  left -68.2 ps. The top's global-route step now repairs slew and setup before hold (R-17).
+- The top's sign-off step ran the ECO a second time, since the flow's finish target merges the GDS again at every
+  call. The finished base is now a file target.
+
+The routed clock and layout checks, both floorplan checks, the four-state run and both scan flushes passed on that
+attempt, and the top's sign-off and flat timing did not run. Each fix was tried on a copy of that attempt's
+databases only, so the next clean run is the first to build with all three.
 
 A pin-by-pin comparison of the lane's views with flat timing (`make view-compare`, `runs/view_compare_1.rst`) found
 the views optimistic for hold at every lane output (R-16). Flat timing, which times the assembled design, passes hold.
