@@ -192,7 +192,8 @@ read:
      - -123.6 ps, +13.8 ps
      - +31.7 ps, +15.0 ps
 
-That copy was then routed on 8 threads. TOPFIX_ROUTE
+That copy was then routed on 8 threads, which had not ended when this
+record was written.
 
 The routed checks, the top's floorplan check and both scan flushes ran on
 this top and passed: top skew 86.0 ps at SS and 70.3 ps at FF with SRAM pins,
@@ -221,4 +222,6 @@ Third attempt, commit a209fea
 
 Started at 10:17:18 on a new clone and a new, empty ``build/``.
 
-ATTEMPT3
+It builds with the lane's fix but not with the two top fixes, so its
+top is expected to fail as the first attempt's did. It serves to check the
+lane with the split buffer on the clean run's own settings.
