@@ -222,6 +222,72 @@ Third attempt, commit a209fea
 
 Started at 10:17:18 on a new clone and a new, empty ``build/``.
 
-It builds with the lane's fix but not with the two top fixes, so its
-top is expected to fail as the first attempt's did. It serves to check the
-lane with the split buffer on the clean run's own settings.
+It builds with the lane's fix but not with the two top fixes, so its top
+would fail as the first attempt's did, and it served to check the lane with
+the split buffer on the clean run's own settings.
+
+.. list-table:: steps of the third attempt
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - wall time
+   * - four-state
+     - PASS
+     - 2 s
+   * - lane-views
+     - PASS
+     - 6,893 s
+   * - lane-signoff
+     - PASS
+     - 1,700 s
+   * - floorplan
+     - PASS
+     - 35 s
+   * - top-eco
+     - stopped
+     - in the tree step, at 12:44
+
+The lane's base database (``5_route`` through ``6_final``) is byte for byte
+that of the first attempt, so the flow up to the ECO repeats on 8 threads.
+The ECO split the same 33 loads, and the lane's sign-off, on 4 jobs::
+
+    PASS  electrical   13 of 13 items passed, 446 s
+    PASS  slack        36 of 36 items passed, 449 s
+    SIGNOFF PASS arf_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: lane figures
+   :header-rows: 1
+
+   * - figure
+     - first attempt
+     - third attempt
+   * - setup at SS
+     - +11.6 ps
+     - +11.6 ps
+   * - hold at FF
+     - +6.4 ps
+     - +5.3 ps
+   * - worst slew (limit 320 ps)
+     - 331.0 ps at FF
+     - 303.6 ps at FF (comparator 0)
+   * - cell area
+     - 4,149.6 um2
+     - 4,149.7 um2
+   * - wire length
+     - 195,067 um
+     - 195,075 um
+   * - power
+     - 42.16 mW
+     - 42.16 mW
+   * - IR drop
+     - 0.62%
+     - 0.62%
+   * - mutants, lines, branches
+     - 28 of 30 and 16 of 20, 98.76%, 97.95%
+     - the same
+
+The run wrote the lane's figures to its clone's ``runs/signoff.csv``, which
+is not committed, since the top has not passed with them. Its top step had
+no use once the top's fixes were committed, and the attempt was stopped at
+12:44.
