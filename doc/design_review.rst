@@ -428,9 +428,8 @@ that covers it and whether the fault is still open.
        its loads over the target split off onto a BUFx4 at their centre,
        legalised and routed with the ECO's other new cells.
      - the lane's sign-off (electrical); ``runs/make_signoff_2.rst``
-     - open until a clean ``make signoff`` passes the lane. On a copy of
-       the failing lane's routed base the ECO split 33 loads and left no
-       driver over its target
+     - closed by the third attempt of the recorded clean run, whose lane
+       ended SIGNOFF PASS with the split (worst slew 303.6 ps at FF)
    * - R-16
      - Compared pin by pin with flat timing, the lane's views are
        optimistic for hold at every constrained lane output, by 16.9 to
