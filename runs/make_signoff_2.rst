@@ -192,8 +192,10 @@ read:
      - -123.6 ps, +13.8 ps
      - +31.7 ps, +15.0 ps
 
-That copy was then routed on 8 threads, which had not ended when this
-record was written.
+No routed figure exists for the fix. The copy held the first attempt's
+databases from synthesis to the tree but not every intermediate file, so the
+flow's own route target rebuilt it from synthesis, on 8 threads and with the
+flow's stock global-route step, and that build tells nothing about this one.
 
 The routed checks, the top's floorplan check and both scan flushes ran on
 this top and passed: top skew 86.0 ps at SS and 70.3 ps at FF with SRAM pins,
