@@ -455,4 +455,5 @@ that covers it and whether the fault is still open.
      - the top's global route and sign-off; ``runs/make_signoff_2.rst``
      - open until a clean ``make signoff`` passes the top. On a copy of
        that top's tree, global route read +31.7 ps of setup and +15.0 ps
-       of hold after the repairs
+       of hold after the repairs, and routed and through the ECO the copy
+       passed sign-off's slack and electrical checks with setup +12.0 ps

@@ -192,10 +192,42 @@ read:
      - -123.6 ps, +13.8 ps
      - +31.7 ps, +15.0 ps
 
-No routed figure exists for the fix. The copy held the first attempt's
-databases from synthesis to the tree but not every intermediate file, so the
-flow's own route target rebuilt it from synthesis, on 8 threads and with the
-flow's stock global-route step, and that build tells nothing about this one.
+A first routed copy held the first attempt's databases from synthesis to
+the tree but not every intermediate file, so the flow's own route target
+rebuilt it from synthesis with the flow's stock global-route step, and it
+tells nothing about this fix. A second copy held the whole results folder of
+the first attempt's top up to its tree. Global route gave the same figures
+on 11 threads, and it was routed (0 markers) and taken through the ECO with
+the committed flow on 11 threads, with the first attempt's lane and views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first attempt
+     - copy with the fix
+   * - routed, the flow's report at SS
+     - -141.7 ps (TNS -707.2 ps), epoch count into lane 0
+     - -12.6 ps (TNS -23.5 ps), epoch count into lane 2
+   * - slew violations, routed
+     - 4 drivers left after the ECO
+     - none
+   * - ECO
+     - 61 swaps, -68.2 ps
+     - 20 swaps, +12.0 ps
+   * - sign-off setup at SS (``--only parasitics,slack,electrical``)
+     - not run
+     - +12.0 ps, on the bridge crossing into ``bridge_read_data[19]``
+   * - sign-off hold at FF, func and shift
+     - not run
+     - +10.0 ps, +11.6 ps
+   * - sign-off slew and port buffers
+     - not run
+     - none over (worst 38.4 ps against 50 ps at a stream pin), every
+       port buffered
+
+Parasitics, slack and electrical passed on that copy. Its other checks,
+flat timing and the routed checks were not run on it.
 
 The routed checks, the top's floorplan check and both scan flushes ran on
 this top and passed: top skew 86.0 ps at SS and 70.3 ps at FF with SRAM pins,

@@ -67,3 +67,4 @@ map_lookup_1_top_rest,arf_top,signoff,database of map_lookup_1_top,,,,,0,2899.1,
 make_signoff_2a_lane,arf_lane,signoff,833f3b4 from an empty build,11.6,0.0,6.4,,0,4149.6,"SIGNOFF FAIL on electrical: 15 loads of one comparator net at up to 331 ps at FF, its driver at the largest inverter; every other check passes"
 make_signoff_2a_top,arf_top,eco,833f3b4 from synthesis on the views of make_signoff_2a_lane,-68.2,-160.9,10.0,,,2851.5,"global route -123.6 ps and routed -141.7 ps on epoch_count[5] behind one BUFx2 over 111 um (574 ps slew); the ECO's own timing after 61 swaps and four slew drivers resized; check-top-routed, check-top-floorplan and both scan flushes pass; sign-off not run"
 make_signoff_2c_lane,arf_lane,signoff,a209fea from an empty build,11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS in the third attempt of the recorded run; the ECO split 33 loads of the comparator net, worst slew 303.6 ps at FF; base database byte-identical to make_signoff_2a_lane"
+make_signoff_2a_top_fix,arf_top,signoff,"tree of make_signoff_2a_top, global route to ECO with 21e63be and 741b1ab, views of make_signoff_2a_lane",12.0,0.0,10.0,,,,"parasitics, slack and electrical only: routed -12.6 ps before 20 threshold swaps; no slew over, every port buffered; hold +11.6 ps in shift"

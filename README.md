@@ -75,8 +75,8 @@ Its first attempt, on commit 833f3b4, showed three faults of the committed flow:
 The routed clock and layout checks, both floorplan checks, the four-state run and both scan flushes passed on that
 attempt, and the top's sign-off and flat timing did not run. A third attempt with the lane's fix built the same base
 lane byte for byte, and its lane ended SIGNOFF PASS (setup +11.6 ps, hold +5.3 ps, worst slew 303.6 ps). The top's
-two fixes were tried on a copy of the first attempt's top only, so the next clean run is the first to build with
-them.
+two fixes were tried on a copy of the first attempt's top only, which then passed sign-off's slack and electrical
+checks with setup +12.0 ps and hold +10.0 ps, so the next clean run is the first to build with them.
 
 A pin-by-pin comparison of the lane's views with flat timing (`make view-compare`, `runs/view_compare_1.rst`) found
 the views optimistic for hold at every lane output (R-16). Flat timing, which times the assembled design, passes hold.
