@@ -344,12 +344,8 @@ that covers it and whether the fault is still open.
        the four flat sessions (3 threads each). Each step's wall time is kept
        in ``build/signoff/status``.
      - ``make signoff`` from a clean checkout
-     - open: the first clean run (``runs/make_signoff_1.rst``) took 6,120 s
-       for the lane from synthesis through its views and stopped at the top's
-       placement, so the schedule has still not run whole. Measured apart:
-       the top from synthesis to GDS and ECO in about 1 h 16 min on 11
-       threads, its sign-off on 8 jobs in 42 min, the lane's release run on
-       4 jobs in 32 min, and flat timing in 2 min 45 s
+     - closed by the fourth attempt of ``runs/make_signoff_2.rst``, which
+       ran every step from an empty ``build/`` in 12,829 s
    * - R-11
      - The first clean build of the lane misses setup by 11.2 ps at SS on
        four stream inputs into ``u_window.first_beat``. Each carries two HB4
@@ -361,7 +357,8 @@ that covers it and whether the fault is still open.
        keeps ``HOLD_SLACK_MARGIN`` at both corners, and routes its nets
        again.
      - lane sign-off run (slack); ``runs/make_signoff_1.rst``
-     - open until a clean ``make signoff`` passes the lane
+     - closed by the third and fourth attempts of the recorded clean run,
+       whose lanes ended SIGNOFF PASS with setup +11.6 ps at SS
    * - R-12
      - The top's timing-driven global placement stops with RSZ-2008 (wire
        step options empty) on a port buffer into a lane's rx pin, on the
@@ -371,10 +368,9 @@ that covers it and whether the fault is still open.
        placement and released after it. Placed on the same views, the top
        then reached +55.7 ps of setup slack after detailed placement.
      - ``make top-place``; ``runs/make_signoff_1.rst``
-     - open until a clean ``make signoff`` passes the top. With the fix the
-       top was placed, routed and finished on the same build. Its first form
-       left the stream ports without port buffers (R-13), and the released
-       nets now get them from ``buffer_ports``
+     - closed by the fourth attempt of the recorded clean run, whose top
+       was placed from synthesis without the stop and ended SIGNOFF PASS with
+       every port buffered
    * - R-13
      - Built from synthesis on the views of the fixed lane, the top's
        release run fails setup by 25.6 ps at SS on the map link into lane
@@ -393,11 +389,10 @@ that covers it and whether the fault is still open.
        up by R-14.
      - top sign-off run (slack, clocks, electrical), ``make flat-timing``;
        ``runs/make_signoff_1.rst``, ``runs/map_lookup_1.rst``
-     - open until a clean ``make signoff`` passes the top. On the same
-       placement with the fixed tree step and ECO, and the earlier lane's
-       views, sign-off read clock slew 33.6 ps at TT, every data slew within its limit (the tightest 38.3
-       ps against 50 ps at a stream pin), every stream port behind a buffer
-       and setup +14.3 ps
+     - closed by the fourth attempt of the recorded clean run: the top
+       ended SIGNOFF PASS with every clock and data slew within its limit
+       and every stream port buffered, and flat timing read the map link at
+       +89.6 ps at SS
    * - R-14
      - The map lookup, a 512-to-1 selection behind the ``map_active`` pins,
        gave the lane's slow view 141 ps of setup at the pins, and the top
@@ -413,10 +408,9 @@ that covers it and whether the fault is still open.
      - both benches, three hand mutants in the new stages, the lane's view
        and sign-off, the top's sign-off and flat timing;
        ``runs/map_lookup_1.rst``
-     - open until a clean ``make signoff`` passes both levels. On the
-       first builds the lane ended SIGNOFF PASS, the view asks for at most
-       104.2 ps at the map pins, and the map link had +20.3 ps in the top's
-       sign-off and +89.6 ps in flat timing
+     - closed by the fourth attempt of the recorded clean run, which
+       ended SIGNOFF PASS at both levels with the map link at +89.6 ps in
+       flat timing at SS
    * - R-15
      - The first recorded clean run's lane fails sign-off's electrical
        check at FF: 15 loads of one net in comparator 1 at up to 331 ps
@@ -453,7 +447,7 @@ that covers it and whether the fault is still open.
        parasitics before its hold repair, with the stream nets and, for
        the setup repair, the hold cells held as they are.
      - the top's global route and sign-off; ``runs/make_signoff_2.rst``
-     - open until a clean ``make signoff`` passes the top. On a copy of
-       that top's tree, global route read +31.7 ps of setup and +15.0 ps
-       of hold after the repairs, and routed and through the ECO the copy
-       passed sign-off's slack and electrical checks with setup +12.0 ps
+     - closed by the fourth attempt of the recorded clean run: global
+       route read +30.4 ps of setup and +15.0 ps of hold, the routed top
+       +6.3 ps before its ECO and +12.1 ps after it, and the top ended
+       SIGNOFF PASS

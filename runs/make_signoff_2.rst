@@ -325,3 +325,144 @@ The run wrote the lane's figures to its clone's ``runs/signoff.csv``, which
 is not committed, since the top has not passed with them. Its top step had
 no use once the top's fixes were committed, and the attempt was stopped at
 12:44.
+
+Fourth attempt, commit 2e2e7ae
+------------------------------
+
+Started at 14:43:46 on a new clone and a new, empty ``build/``. It is the
+first clean run with the lane's load split and both top fixes (global-route
+slew and setup repair, and the finished base as a file target).
+
+It ended at 18:17:38 after 12,829 s, with every step passing and both
+levels at SIGNOFF PASS::
+
+    SIGNOFF PASS arf_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS arf_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable in a clone outside the project's work
+area, since the locked limits are not beside it. ``signoff/`` holds them
+unchanged, and CI's lock step compares them.
+
+.. list-table:: steps of the fourth attempt (``build/signoff/status``)
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - wall time
+   * - four-state
+     - PASS
+     - 2 s
+   * - lane-views
+     - PASS
+     - 5,327 s
+   * - lane-signoff
+     - PASS
+     - 1,880 s
+   * - floorplan
+     - PASS
+     - 29 s
+   * - top-eco
+     - PASS
+     - 4,674 s
+   * - top-signoff
+     - PASS
+     - 2,658 s
+   * - checks
+     - PASS
+     - 457 s
+   * - scan-lane
+     - PASS
+     - 98 s
+   * - scan-top
+     - PASS
+     - 448 s
+   * - flat-timing
+     - PASS
+     - 170 s
+
+The lane's base database, its ECO database and netlist, and its four views
+are byte for byte those of the third attempt, and the lane's sign-off gave
+the same figures (setup +11.6 ps, hold +5.3 ps).
+
+The top is the first built from synthesis with both top fixes. Its
+global-route step read +30.4 ps of setup and +15.0 ps of hold after 412 hold
+buffers. Routed, it read +6.3 ps at SS before the ECO, which swapped six
+cells to a faster flavour for +12.1 ps and found no driver over its slew
+target. The first attempt's top read -123.6 ps at global route and -141.7 ps
+routed.
+
+The project's own scripts printed::
+
+    lane floorplan: every target met
+    top floorplan: every target met
+    clock tree: every target met          (lane at SS and FF, top at SS and FF)
+    routed layout: every target met       (lane and top)
+    PASS  scan shift arf_lane: 4 of 4 chains
+    PASS  scan shift arf_top: 19 of 19 chains
+    PASS  flat timing func slow: 0 misses
+    PASS  flat timing func fast: 0 misses
+    PASS  flat timing shift slow: 0 misses
+    PASS  flat timing shift fast: 0 misses
+    PASS  four-state
+
+.. list-table:: figures of the fourth attempt
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - setup at SS (sign-off)
+     - +11.6 ps
+     - +12.1 ps
+   * - hold, worst of SS and FF, func and shift
+     - +5.3 ps
+     - +8.7 ps (FF, shift); +10.0 ps in func
+   * - flat setup and hold at SS, func
+     - \-
+     - +12.1 ps, +19.1 ps
+   * - flat hold at FF, func and shift
+     - \-
+     - +7.0 ps
+   * - flat map link setup at SS
+     - \-
+     - +89.6 ps
+   * - cells in synthesis
+     - 29,519
+     - 16,033
+   * - cell area
+     - 4,149.7 um2
+     - 2,905.0 um2
+   * - power
+     - 42.16 mW
+     - 171.99 mW
+   * - IR drop
+     - 0.62%
+     - 1.16% (8.1 mV)
+   * - core-domain skew, SRAM pins included
+     - 48.8 ps at SS
+     - 92.8 ps at SS, 71.1 ps at FF
+   * - insertion delay
+     - 263.1 ps
+     - 440.7 ps
+   * - tap arrivals
+     - \-
+     - 0.5 ps at SS, 0.3 ps at FF
+   * - hold cells, share of cell area
+     - 6.04%
+     - 3.59%
+   * - mutants, lines, branches
+     - 93% and 80%, 98.76%, 97.95%
+     - 90% and 85%, 99.54%, 98.59%
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0
+
+The run wrote both levels' figures to its clone's ``runs/signoff.csv``,
+which is committed with this record and replaces the figures of
+``arf_lane_signoff_6`` and ``arf_top_signoff_4``. The release run compares
+with it.
+
+Flat timing reads the map link at +89.6 ps at SS, where the development
+build before the two-stage lookup read +15.4 ps (``flat_timing_4``), so the
+margin of 20 ps asked of the lookup holds with room. The core-domain skew
+of 92.8 ps is the closest figure to its limit, as in every top built so far.

@@ -68,3 +68,6 @@ make_signoff_2a_lane,arf_lane,signoff,833f3b4 from an empty build,11.6,0.0,6.4,,
 make_signoff_2a_top,arf_top,eco,833f3b4 from synthesis on the views of make_signoff_2a_lane,-68.2,-160.9,10.0,,,2851.5,"global route -123.6 ps and routed -141.7 ps on epoch_count[5] behind one BUFx2 over 111 um (574 ps slew); the ECO's own timing after 61 swaps and four slew drivers resized; check-top-routed, check-top-floorplan and both scan flushes pass; sign-off not run"
 make_signoff_2c_lane,arf_lane,signoff,a209fea from an empty build,11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS in the third attempt of the recorded run; the ECO split 33 loads of the comparator net, worst slew 303.6 ps at FF; base database byte-identical to make_signoff_2a_lane"
 make_signoff_2a_top_fix,arf_top,signoff,"tree of make_signoff_2a_top, global route to ECO with 21e63be and 741b1ab, views of make_signoff_2a_lane",12.0,0.0,10.0,,,,"parasitics, slack and electrical only: routed -12.6 ps before 20 threshold swaps; no slew over, every port buffered; hold +11.6 ps in shift"
+make_signoff_2d_lane,arf_lane,signoff,2e2e7ae from an empty build,11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS in the fourth attempt of the recorded run; databases and views byte-identical to make_signoff_2c_lane; figures recorded in runs/signoff.csv"
+make_signoff_2d_top,arf_top,signoff,2e2e7ae from synthesis on the views of make_signoff_2d_lane,12.1,0.0,8.7,,0,2905.0,"SIGNOFF PASS: global route +30.4 ps, routed +6.3 ps, ECO 6 swaps; check-top-routed, scan-top (19 of 19) and flat timing pass; figures recorded in runs/signoff.csv"
+make_signoff_2d_flat,both,flat,make_signoff_2d_lane and make_signoff_2d_top,12.1,0.0,7.0,,,,"0 misses in func and shift at SS and FF; map link +89.6 ps at SS; lane pin slews within the views' bounds"

@@ -51,9 +51,10 @@ views (`arf_top_signoff_4`), and flat figures from `make flat-timing` on both ru
 
 ## Status
 
-The design is not signed off, and no release has been declared. The figures above come from databases built stage by
-stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass, from the RTL before
-the current one.
+No release has been declared. The recorded clean run below passes at both levels, and release 1.0 waits for a
+release run (`--release`) from another empty `build/` to repeat its figures. The figures above come from databases
+built stage by stage in one work tree, on which both levels end SIGNOFF PASS and the project's own scripts pass, from
+the RTL before the current one.
 
 The first `make signoff` from a clean checkout (`runs/make_signoff_1.rst`) found that the committed flow did not
 rebuild those databases. Its faults were fixed one by one (review rows R-11 to R-13), and the map lookup now runs in
@@ -61,8 +62,13 @@ two stages (R-14, `runs/map_lookup_1.rst`). On development builds of the current
 the top, taken from its tree on over the new lane's views, passed sign-off's slack, clock and electrical checks with
 the map link at +20.3 ps, and its DRC, LVS, IR, power and gate simulation checks (IR 1.09%).
 
-The recorded clean run, `make signoff SIGNOFF_FLAGS=--record` (`runs/make_signoff_2.rst`), has not yet passed.
-Its first attempt, on commit 833f3b4, showed three faults of the committed flow:
+The recorded clean run, `make signoff SIGNOFF_FLAGS=--record` (`runs/make_signoff_2.rst`), passed in its fourth
+attempt on commit 2e2e7ae: both levels end SIGNOFF PASS, and the four-state run, both floorplan checks, the routed
+clock and layout checks, both scan flushes (19 of 19 chains) and flat timing in func and shift at SS and FF pass.
+It took 12,829 s from an empty `build/`. Its figures are in `runs/signoff.csv`, and the release run compares with
+them. The tables above still name the development runs until the release run repeats these figures.
+
+The first attempt, on commit 833f3b4, showed three faults of the committed flow:
 
 - The lane failed sign-off's electrical check: one net in comparator 1 reached 331 ps at FF against 320 ps, with its
   driver already at the kit's largest inverter. The ECO now splits the loads of such a driver onto a buffer of their
@@ -75,8 +81,8 @@ Its first attempt, on commit 833f3b4, showed three faults of the committed flow:
 The routed clock and layout checks, both floorplan checks, the four-state run and both scan flushes passed on that
 attempt, and the top's sign-off and flat timing did not run. A third attempt with the lane's fix built the same base
 lane byte for byte, and its lane ended SIGNOFF PASS (setup +11.6 ps, hold +5.3 ps, worst slew 303.6 ps). The top's
-two fixes were tried on a copy of the first attempt's top only, which then passed sign-off's slack and electrical
-checks with setup +12.0 ps and hold +10.0 ps, so the next clean run is the first to build with them.
+two fixes were tried first on a copy of the first attempt's top, and the fourth attempt built with all three fixes
+from synthesis: the top read +30.4 ps at global route and +12.1 ps after its ECO.
 
 A pin-by-pin comparison of the lane's views with flat timing (`make view-compare`, `runs/view_compare_1.rst`) found
 the views optimistic for hold at every lane output (R-16). Flat timing, which times the assembled design, passes hold.
@@ -105,8 +111,8 @@ the views optimistic for hold at every lane output (R-16). Flat timing, which ti
   copy of that lane only.
 - The lane's hold margin is +6.2 ps (`runs/map_lookup_1.rst`), and flat timing has read hold inside a block some
   picoseconds worse than the block alone.
-- `runs/signoff.csv` holds the figures of `arf_lane_signoff_6` and `arf_top_signoff_4`. A release run compares
-  with them, within 2% of each figure and 2% of the period for slack.
+- `runs/signoff.csv` holds the figures of the fourth attempt of `make_signoff_2`. A release run compares with them,
+  within 2% of each figure and 2% of the period for slack.
 
 ## RTL freeze
 
