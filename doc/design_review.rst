@@ -370,7 +370,7 @@ that covers it and whether the fault is still open.
      - ``make top-place``; ``runs/make_signoff_1.rst``
      - closed by the fourth attempt of the recorded clean run, whose top
        was placed from synthesis without the stop and ended SIGNOFF PASS with
-       every port buffered
+       every port buffered. The cause inside the resizer is not known
    * - R-13
      - Built from synthesis on the views of the fixed lane, the top's
        release run fails setup by 25.6 ps at SS on the map link into lane
@@ -451,3 +451,19 @@ that covers it and whether the fault is still open.
        route read +30.4 ps of setup and +15.0 ps of hold, the routed top
        +6.3 ps before its ECO and +12.1 ps after it, and the top ended
        SIGNOFF PASS
+
+Open at release 1.0
+-------------------
+
+Release 1.0 passes every check, and these weaknesses remain:
+
+- R-16 stays open. The lane's views are optimistic for hold at the lane
+  outputs, and only flat timing times those paths whole.
+- Core-domain skew is 92.8 ps at SS against the 100 ps limit in the release
+  run, within the split of DR-5 but with little room.
+- The cause of the DRT-1231 stops (R-8) is a hypothesis that was not
+  reproduced on cut-down copies, and the cause of RSZ-2008 (R-12) inside the
+  resizer is not known. Both fixes keep the tools away from the cases they
+  stopped on.
+- The SRAM has a typical timing view only, so every path through an SRAM pin
+  is timed on that view with a 10% derate.

@@ -8,12 +8,10 @@ column that holds the AHB-Lite slave, the epoch timer and the mitigation map.
 The chip sees the ports given in the interface specification, a 1.2 GHz core
 clock, a 500 MHz fabric clock and a power grid that ends in M9 straps.
 
-The block is not signed off yet. Both levels passed sign-off on databases
-built stage by stage (``arf_lane_signoff_6`` and ``arf_top_signoff_4``), but
-the first ``make signoff`` from a clean checkout stopped on a lane setup miss
-and a placement fault at the top (closure findings R-11 and R-12). Sizes
-below come from the frozen floorplan, and measured figures name the run that
-gave them.
+Release 1.0 (commit affe1c4) is signed off at both levels. Sizes below come
+from the frozen floorplan, and measured figures come from the release run
+``make_signoff_3``, a ``make signoff`` from an empty build on that commit,
+unless another run is named.
 
 Outline and pins
 ----------------
@@ -149,7 +147,7 @@ H-tree script below.
   root.
 * The root sits on the spine's centre line, halfway between the south lanes'
   top edge and the north lanes' bottom edge, at x = 129.168 um,
-  y = 132.300 um (run ``arf_top_route_3``).
+  y = 132.300 um.
 * Two branch buffers on the centre line sit level with the lane clock pins,
   about 61.5 um north and south of the root.
 * Four leaf buffers sit 10.476 um east and west of the centre line, just
@@ -173,32 +171,32 @@ tap to any register or SRAM, which leaves 40 ps.
      - run
    * - pin to each tap
      - 250 ps
-     - 215.3 to 215.7 ps, placement parasitics
-     - ``arf_top_route_3``, clock tree stage
+     - 168.7 to 169.3 ps, routed
+     - ``make check-top-routed``
    * - spine register mean against its target
      - within 10 ps
-     - 458.3 ps against 468.0 ps, placement parasitics
-     - ``arf_top_route_3``, clock tree stage
+     - 378.5 ps against 388.0 ps, placement parasitics
+     - the top's clock tree stage
    * - tap to the latest register
      - 300 ps
-     - 291.6 ps, routed lane alone
-     - ``arf_lane_eco_6``, ``make check-lane-routed``
+     - 263.1 ps, routed lane alone
+     - ``make check-lane-routed``
    * - pin to the latest register
      - 590 ps
-     - 484.7 ps, routed, both levels
-     - ``arf_top_eco_3``, ``make check-top-routed``
+     - 440.7 ps, routed, both levels
+     - ``make check-top-routed``
    * - spread of the four taps
      - 15 ps
-     - 1.4 ps at SS, 1.3 ps at FF
-     - ``arf_top_eco_3``, ``make check-top-routed``
+     - 0.5 ps at SS, 0.3 ps at FF
+     - ``make check-top-routed``
    * - skew across the core domain
      - 100 ps
-     - 90.9 ps at SS, 56.9 ps at FF
-     - ``arf_top_eco_3``, ``make check-top-routed``
+     - 92.8 ps at SS, 71.1 ps at FF
+     - ``make check-top-routed``
    * - spread in one lane, SRAM pins included
      - 65 ps
-     - 61.4 ps at SS, 47.6 ps at FF
-     - ``arf_lane_eco_6``, ``make check-lane-routed``
+     - 48.8 ps at SS, 42.7 ps at FF
+     - ``make check-lane-routed``
 
 The skew figures include the 24 SRAM clock pins, which are clocked about 30 ps
 ahead of their registers. The 100 ps is split as 30 ps of SRAM advance, 15 ps
@@ -207,7 +205,7 @@ between taps, 35 ps inside a lane and 20 ps for balancing the spine.
 The H-tree's nets are held to M6 and M7 by their global-route guides, which
 ``flow/arf_top/htree_guides.tcl`` rewrites after global routing: a via stack
 at each pin, M7 along columns and M6 along rows. On the routed top of
-``arf_top_eco_3`` they ran 40.5 um on M6 and 253.9 um on M7, and 15.2 um on
+the released top they ran 40.6 um on M6 and 253.8 um on M7, and 15.3 um on
 M2 to M5 in the drops to the buffer and lane pins, none longer than 3 um
 (``make check-top-routed``).
 
@@ -274,7 +272,9 @@ planned 70 ps, which gives 330 + 70 = 400 ps and 375 + 70 = 445 ps. The
 ``map_active`` budget of 500 ps leaves the lane 308 ps for the first stage of
 its map lookup, an 8-to-1 selection per bit that takes about 185 ps at SS from
 the pin to the group register (``runs/map_lookup_1.rst``). The rest is room
-for hold delay inside the lane.
+for hold delay inside the lane. In the release run the map link had +22.7 ps
+of setup at SS in the top's sign-off, which times the lanes by their views,
+and +89.6 ps in flat timing.
 
 These derivations rest on the planned figures. The only measurement of the
 top's stream path so far is from its first clock tree on scratch lane views
@@ -371,16 +371,16 @@ reaches the straps less often must be checked against the top's share again.
 Static IR drop is held to 3% per rail. The drops of the two levels add along
 the path from a feed point to a cell, so the limit is shared out.
 
-=====================================  =====  ==================  ==================  ======================
-path                                   share  VDD                 VSS                 run
-=====================================  =====  ==================  ==================  ======================
-feed points to lane pins and spine     2%     1.09% (7.63 mV)     1.09% (7.61 mV)     ``arf_top_signoff_4``
-lane pins to cells and SRAMs           1%     0.97% (6.79 mV)     0.58% (4.03 mV)     ``arf_lane_signoff_6``
-sum                                    3%     2.06%               1.67%
-=====================================  =====  ==================  ==================  ======================
+=====================================  =====  ==================  ==================
+path                                   share  VDD                 VSS
+=====================================  =====  ==================  ==================
+feed points to lane pins and spine     2%     1.09% (7.62 mV)     1.16% (8.11 mV)
+lane pins to cells and SRAMs           1%     0.62% (4.32 mV)     0.54% (3.75 mV)
+sum                                    3%     1.71%               1.70%
+=====================================  =====  ==================  ==================
 
-The top's analysis counts each lane at the 42.17 mW of the lane's own
-sign-off run, 171.7 mW in all. Both levels count each SRAM at 2.5 mW.
+The top's analysis counts each lane at the 42.16 mW of the lane's own
+sign-off run, 172.0 mW in all. Both levels count each SRAM at 2.5 mW.
 
 Resets
 ------
@@ -522,9 +522,10 @@ A manifest beside the views gives the size and checksum of every file, the
 verdict of each level's sign-off run, and notes any GDS that its sign-off run
 did not read. The views come from the latest routed databases and their sign-off runs.
 
-The lane's LEF and Liberty are the views that the top was built on. The top
-of ``arf_top_route_5`` was placed, routed and signed off on the lane views of
-``arf_lane_views_1`` and merged with that lane's GDS (closure finding R-6).
+The lane's LEF and Liberty are the views that the top was built on. In the
+release run the top was placed, routed and signed off on the lane views
+written from the lane's ECO database in the same build, and merged with that
+lane's GDS (closure finding R-6).
 
 The H-tree script
 -----------------

@@ -71,3 +71,6 @@ make_signoff_2a_top_fix,arf_top,signoff,"tree of make_signoff_2a_top, global rou
 make_signoff_2d_lane,arf_lane,signoff,2e2e7ae from an empty build,11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS in the fourth attempt of the recorded run; databases and views byte-identical to make_signoff_2c_lane; figures recorded in runs/signoff.csv"
 make_signoff_2d_top,arf_top,signoff,2e2e7ae from synthesis on the views of make_signoff_2d_lane,12.1,0.0,8.7,,0,2905.0,"SIGNOFF PASS: global route +30.4 ps, routed +6.3 ps, ECO 6 swaps; check-top-routed, scan-top (19 of 19) and flat timing pass; figures recorded in runs/signoff.csv"
 make_signoff_2d_flat,both,flat,make_signoff_2d_lane and make_signoff_2d_top,12.1,0.0,7.0,,,,"0 misses in func and shift at SS and FF; map link +89.6 ps at SS; lane pin slews within the views' bounds"
+make_signoff_3_lane,arf_lane,signoff,affe1c4 from an empty build with --release,11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS with the lock and record checks passing; databases, netlist and views byte-identical to make_signoff_2d_lane"
+make_signoff_3_top,arf_top,signoff,affe1c4 from synthesis on the views of make_signoff_3_lane with --release,12.1,0.0,8.7,,0,2905.0,"SIGNOFF PASS with the lock and record checks passing; databases and netlist byte-identical to make_signoff_2d_top; check-top-routed and scan-top (19 of 19) pass; release 1.0"
+make_signoff_3_flat,both,flat,make_signoff_3_lane and make_signoff_3_top,12.1,0.0,7.0,,,,"0 misses in func and shift at SS and FF, line for line as make_signoff_2d_flat; map link +89.6 ps at SS"
