@@ -38,7 +38,9 @@ clean:
 # (4 jobs), followed by the lane's floorplan and scan-order check on its placed database, then goes on beside the
 # top's flow (11 threads). Each step runs in a subshell of its own, since a list put in the background with &
 # leaves all but its last command in the foreground. The top's sign-off run (8 jobs) goes on beside the top's
-# floorplan check, the routed clock and layout checks and both scan flushes, and flat timing reads both levels' sign-off netlists and parasitics last. Every step runs even when
+# floorplan check, the routed clock and layout checks and both scan flushes. Flat timing and the top's views then
+# read both levels' sign-off netlists and parasitics side by side, and last the comparisons of each level's views
+# with flat timing run side by side on 10 and 4 single-threaded sessions. Every step runs even when
 # one before it failed, each leaves its verdict and wall time in build/signoff/status, and the target fails if
 # any step did.
 SIGNOFF_STATUS = build/signoff/status
@@ -51,7 +53,8 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1) $$(date +%T)" && s
 	if ( $(2) ) > build/signoff/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict $$(( $$(date +%s) - start ))" > $(SIGNOFF_STATUS)/$(1); \
 	echo "$$verdict  $(1)  $$(( $$(date +%s) - start )) s"
-SIGNOFF_STEPS = four-state lane-views lane-signoff floorplan top-eco top-signoff checks scan-lane scan-top flat-timing
+SIGNOFF_STEPS = four-state lane-views lane-signoff floorplan top-eco top-signoff checks scan-lane scan-top flat-timing \
+	top-views view-compare-lane view-compare-top
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 
 signoff:
@@ -68,7 +71,12 @@ signoff:
 	$(call signoff_step,scan-lane,$(SIGNOFF_MAKE) scan-lane); \
 	$(call signoff_step,scan-top,$(SIGNOFF_MAKE) scan-top) ); \
 	wait
-	@$(call signoff_step,flat-timing,$(SIGNOFF_MAKE) flat-timing)
+	@( $(call signoff_step,flat-timing,$(SIGNOFF_MAKE) flat-timing) ) & \
+	( $(call signoff_step,top-views,$(SIGNOFF_MAKE) top-views) ); \
+	wait
+	@( $(call signoff_step,view-compare-lane,$(SIGNOFF_MAKE) view-compare VIEW_LEVELS=lane VIEW_SESSIONS=10) ) & \
+	( $(call signoff_step,view-compare-top,$(SIGNOFF_MAKE) view-compare VIEW_LEVELS=top VIEW_SESSIONS=4) ); \
+	wait
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 		if [ -f $(SIGNOFF_STATUS)/$$step ]; then read verdict seconds < $(SIGNOFF_STATUS)/$$step; \
 		else verdict=MISSING; seconds=-; fi; \

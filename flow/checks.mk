@@ -71,7 +71,7 @@ LANE_LATEST = $(firstword $(wildcard $(LANE_ROUTED).odb $(CHECKS_LANE)/4_cts.odb
 	$(LANE_ROUTED).odb)
 TOP_LATEST  = $(firstword $(wildcard $(TOP_ROUTED).odb $(CHECKS_TOP)/4_cts.odb $(CHECKS_TOP)/3_place.odb) \
 	$(TOP_ROUTED).odb)
-LANE_SLOW_VIEW ?= $(CHECKS_LANE)/arf_lane_slow.lib
+LANE_SLOW_VIEW ?= $(LANE_VIEWS)/arf_lane_slow_max.lib
 
 check-routed-selftest: check-clock-lane-selftest check-clock-top-selftest check-layout-lane-selftest \
 	check-layout-top-selftest

@@ -13,9 +13,13 @@ HANDOFF_UNANNOTATED_MAX ?= 0
 HANDOFF_WORK          = $(HANDOFF)/work
 HANDOFF_OPENROAD      = openroad -exit -no_init -no_splash -threads $(HANDOFF_CORES)
 
-HANDOFF_LANE_LIB_SS = $(HANDOFF_LANE_VIEWS)/arf_lane_slow.lib
-HANDOFF_LANE_LIB_TT = $(HANDOFF_LANE_VIEWS)/arf_lane_typ.lib
-HANDOFF_LANE_LIB_FF = $(HANDOFF_LANE_VIEWS)/arf_lane_fast.lib
+HANDOFF_TOP_VIEWS    ?= $(TOP_VIEWS)
+
+# Each corner's lane views, max and min (lane_views.tcl). The sessions that need one lane view per corner
+# read the one for the side that binds there: max at SS, min at FF.
+HANDOFF_LANE_SIDES  = $(foreach corner,slow typ fast,$(foreach side,max min,$(corner)_$(side)))
+HANDOFF_LANE_LIB_SS = $(HANDOFF_LANE_VIEWS)/arf_lane_slow_max.lib
+HANDOFF_LANE_LIB_FF = $(HANDOFF_LANE_VIEWS)/arf_lane_fast_min.lib
 
 HANDOFF_LANE_SDC_func  = flow/constraints/arf_lane_func.sdc flow/constraints/arf_lane.sdc
 HANDOFF_LANE_SDC_shift = flow/constraints/arf_lane_shift.sdc
@@ -23,10 +27,12 @@ HANDOFF_TOP_SDC_func   = flow/constraints/arf_top_func.sdc
 HANDOFF_TOP_SDC_shift  = flow/constraints/arf_top_shift.sdc
 
 HANDOFF_LANE_INPUTS = $(HANDOFF_LANE_RESULTS)/6_final.gds $(HANDOFF_LANE_VIEWS)/arf_lane.lef \
-	$(foreach corner,SS TT FF,$(HANDOFF_LANE_LIB_$(corner)) $(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef) \
+	$(foreach side,$(HANDOFF_LANE_SIDES),$(HANDOFF_LANE_VIEWS)/arf_lane_$(side).lib) \
+	$(foreach corner,SS TT FF,$(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef) \
 	$(foreach corner,slow fast typical,$(HANDOFF_LANE_VIEWS)/$(corner).log) \
 	$(HANDOFF_LANE_SIGNOFF)/layout/final.odb $(HANDOFF_LANE_SIGNOFF)/report.json
 HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_LANE_LIB_SS) $(HANDOFF_LANE_LIB_FF) \
+	$(foreach corner,SS FF,$(foreach side,max min,$(HANDOFF_TOP_VIEWS)/arf_top_$(corner)_$(side).lib)) \
 	$(foreach corner,SS TT FF,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef) \
 	$(HANDOFF_TOP_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/report.json
 
@@ -58,11 +64,10 @@ handoff_netlists = $(call handoff_session,handoff_netlists.tcl,HANDOFF_DB=$(1)/l
 	HANDOFF_NETLIST=$(HANDOFF)/$(2)/$(2).v HANDOFF_LVS_NETLIST=$(HANDOFF)/$(2)/$(2)_lvs.v,$(HANDOFF_WORK)/$(2)/netlists.log,\
 	$(HANDOFF)/$(2)/$(2).v $(HANDOFF)/$(2)/$(2)_lvs.v)
 
-# The top's Liberty of one corner, with the lane's of the same corner. The SS session also writes its abstract.
-handoff_top_view = $(call handoff_session,handoff_top_views.tcl,HANDOFF_CORNER=$(1) HANDOFF_VIEWS=$(HANDOFF)/arf_top \
-	HANDOFF_DB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(1).spef \
-	HANDOFF_LIBERTY="$(call handoff_liberty,$(1)) $(HANDOFF_LANE_LIB_$(1))" HANDOFF_SDC=$(HANDOFF_TOP_SDC_func),\
-	$(HANDOFF_WORK)/arf_top/views_$(1).log,$(HANDOFF)/arf_top/arf_top_$(1).lib)
+# The top's abstract, from sign-off's copy of its routed database with the lanes' SS views.
+handoff_top_abstract = $(call handoff_session,handoff_top_views.tcl,HANDOFF_VIEWS=$(HANDOFF)/arf_top \
+	HANDOFF_DB=$(HANDOFF_TOP_SIGNOFF)/layout/final.odb HANDOFF_LIBERTY="$(call handoff_liberty,SS) $(HANDOFF_LANE_LIB_SS)",\
+	$(HANDOFF_WORK)/arf_top/abstract.log,$(HANDOFF)/arf_top/arf_top.lef)
 
 .PHONY: handoff handoff-liberty handoff-lane handoff-top
 .NOTPARALLEL: handoff
@@ -94,9 +99,11 @@ handoff-lane: handoff-liberty
 	mkdir -p $(HANDOFF)/arf_lane $(HANDOFF_WORK)/arf_lane
 	cp $(HANDOFF_LANE_RESULTS)/6_final.gds $(HANDOFF)/arf_lane/arf_lane.gds
 	cp $(HANDOFF_LANE_VIEWS)/arf_lane.lef $(HANDOFF)/arf_lane/arf_lane.lef
-	cp $(HANDOFF_LANE_LIB_SS) $(HANDOFF)/arf_lane/arf_lane_SS.lib
-	cp $(HANDOFF_LANE_LIB_TT) $(HANDOFF)/arf_lane/arf_lane_TT.lib
-	cp $(HANDOFF_LANE_LIB_FF) $(HANDOFF)/arf_lane/arf_lane_FF.lib
+	for side in max min; do \
+		cp $(HANDOFF_LANE_VIEWS)/arf_lane_slow_$$side.lib $(HANDOFF)/arf_lane/arf_lane_SS_$$side.lib && \
+		cp $(HANDOFF_LANE_VIEWS)/arf_lane_typ_$$side.lib $(HANDOFF)/arf_lane/arf_lane_TT_$$side.lib && \
+		cp $(HANDOFF_LANE_VIEWS)/arf_lane_fast_$$side.lib $(HANDOFF)/arf_lane/arf_lane_FF_$$side.lib || exit 1; \
+	done
 	for corner in SS TT FF; do \
 		cp $(HANDOFF_LANE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/arf_lane/arf_lane_$$corner.spef || exit 1; \
 	done
@@ -105,8 +112,8 @@ handoff-lane: handoff-liberty
 	@$(call handoff_constraints,$(HANDOFF_LANE_SIGNOFF),arf_lane,shift,$(HANDOFF_LANE_SDC_shift))
 
 # TOP
-# Its Liberty is written one corner a session, since with several corners loaded the fast view gets the slow
-# clock-to-output.
+# Its Liberty views are those that make signoff wrote and compared with flat timing (top_views.tcl), max and
+# min for SS and FF.
 handoff-top: handoff-liberty
 	$(call handoff_need,$(HANDOFF_TOP_INPUTS))
 	rm -rf $(HANDOFF)/arf_top $(HANDOFF_WORK)/arf_top
@@ -116,8 +123,7 @@ handoff-top: handoff-liberty
 		cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/arf_top/arf_top_$$corner.spef || exit 1; \
 	done
 	@$(call handoff_netlists,$(HANDOFF_TOP_SIGNOFF),arf_top)
-	@$(call handoff_top_view,SS)
-	$(call handoff_need,$(HANDOFF)/arf_top/arf_top.lef)
-	@$(call handoff_top_view,FF)
+	cp $(foreach corner,SS FF,$(foreach side,max min,$(HANDOFF_TOP_VIEWS)/arf_top_$(corner)_$(side).lib)) $(HANDOFF)/arf_top/
+	@$(call handoff_top_abstract)
 	@$(call handoff_constraints,$(HANDOFF_TOP_SIGNOFF),arf_top,func,$(HANDOFF_TOP_SDC_func),$(HANDOFF_LANE_LIB_SS),$(HANDOFF_LANE_LIB_FF))
 	@$(call handoff_constraints,$(HANDOFF_TOP_SIGNOFF),arf_top,shift,$(HANDOFF_TOP_SDC_shift),$(HANDOFF_LANE_LIB_SS),$(HANDOFF_LANE_LIB_FF))

@@ -100,17 +100,24 @@ lane-early: lane-place
 	signoff run signoff/arf_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/arf_lane/early
 
 # VIEWS FOR THE TOP
-# Each Liberty view is written in a session of its own, since a session with several corners gives every
-# view the slow clock-to-output. The three sessions run side by side on four threads each.
-$(LANE_VIEWS)/arf_lane.lef: $(LANE_FINAL)/6_final.gds flow/scripts/lane_views.tcl flow/constraints/arf_lane.sdc
+# Each corner is written in a session of its own, since a session with several corners gives every view the
+# slow clock-to-output. Each session writes the corner's max view, whose clock-to-output tables follow the
+# latest derated paths, and its min view, which follows the earliest (view_tables.tcl). The top's flow reads
+# each corner's pair with read_liberty -max and -min, and sign-off reads one file for each of its corners.
+# The three sessions run side by side on four threads each.
+LANE_VIEW_FILES = $(foreach corner,slow fast typ,$(foreach side,max min,$(LANE_VIEWS)/arf_lane_$(corner)_$(side).lib))
+$(LANE_VIEWS)/arf_lane.lef: $(LANE_FINAL)/6_final.gds flow/scripts/lane_views.tcl flow/scripts/view_tables.tcl \
+		flow/constraints/arf_lane.sdc
 	mkdir -p $(LANE_VIEWS)
+	rm -f $(LANE_VIEWS)/*.lib
 	pids=""; for corner in slow fast typical; do \
 		LANE_RESULTS=$(LANE_FINAL) LANE_VIEWS=$(LANE_VIEWS) LANE_SDC=flow/constraints/arf_lane.sdc \
 		VIEW_CORNER=$$corner openroad -exit -no_init -no_splash -threads 4 flow/scripts/lane_views.tcl \
 		> $(LANE_VIEWS)/$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	grep -h "Derated checks" $(LANE_VIEWS)/slow.log $(LANE_VIEWS)/fast.log $(LANE_VIEWS)/typical.log; \
+	grep -h "^View " $(LANE_VIEWS)/slow.log $(LANE_VIEWS)/fast.log $(LANE_VIEWS)/typical.log; \
+	for file in $(LANE_VIEW_FILES); do [ -s $$file ] || { echo "lane views: $$file is missing"; failed=1; }; done; \
 	if [ $$failed -ne 0 ]; then rm -f $@; exit 1; fi
 
 lane-views: $(LANE_VIEWS)/arf_lane.lef

@@ -142,46 +142,101 @@ signoff-scripts: scan-lane scan-top flat-timing
 signoff-scripts-selftest: scan-selftest flat-timing-selftest
 
 # VIEW COMPARISON
-# The lane's Liberty views against flat timing, pin by pin: func at SS for setup and at FF for hold, and shift
-# at FF. Each style of each scenario is its own single-threaded session.
-VIEW_WORK        = build/view_compare
+# Each level's timing views against flat timing, pin by pin: the lane's views at every lane pin of the top, and
+# the top's views at every port, in func and shift at SS and FF. Each view session reads the corner's max view
+# with read_liberty -max and its min view with -min. The flat sessions take several times longer, so the lane's
+# are split into parts (every N-th pin) and all are listed first, to start first. Every session is
+# single-threaded, and VIEW_SESSIONS of them run side by side.
+VIEW_WORK       ?= build/view_compare
 VIEW_LANE_VIEWS ?= $(LANE_VIEWS)
-VIEW_SCENARIOS   = func_slow func_fast shift_fast
-VIEW_SESSIONS   ?= 4
+VIEW_TOP_VIEWS  ?= $(TOP_VIEWS)
+VIEW_SCENARIOS   = func_slow func_fast shift_slow shift_fast
+VIEW_LEVELS      = lane top
+VIEW_SESSIONS   ?= 14
 VIEW_STA         = sta -no_init -no_splash -exit -threads 1
+VIEW_PARTS_lane_flat = 6
+VIEW_PARTS_lane_view = 1
+VIEW_PARTS_top_flat  = 2
+VIEW_PARTS_top_view  = 1
+
+# The views of each level, side and corner; a single view stands for both sides where both name one file.
+VIEW_LIB_lane_slow_max ?= $(VIEW_LANE_VIEWS)/arf_lane_slow_max.lib
+VIEW_LIB_lane_slow_min ?= $(VIEW_LANE_VIEWS)/arf_lane_slow_min.lib
+VIEW_LIB_lane_fast_max ?= $(VIEW_LANE_VIEWS)/arf_lane_fast_max.lib
+VIEW_LIB_lane_fast_min ?= $(VIEW_LANE_VIEWS)/arf_lane_fast_min.lib
+VIEW_LIB_top_slow_max  ?= $(VIEW_TOP_VIEWS)/arf_top_SS_max.lib
+VIEW_LIB_top_slow_min  ?= $(VIEW_TOP_VIEWS)/arf_top_SS_min.lib
+VIEW_LIB_top_fast_max  ?= $(VIEW_TOP_VIEWS)/arf_top_FF_max.lib
+VIEW_LIB_top_fast_min  ?= $(VIEW_TOP_VIEWS)/arf_top_FF_min.lib
 
 # A view slack may exceed the flat one by 2 ps, a judgement and not a derived figure. The view holds each
-# check as one value and each clock-to-output arc as a table over seven loads, and the top reduces the wire
-# behind a lane pin to an effective capacitance, where the flat netlist times the lane's own wire.
+# check as one value and each clock-to-output arc as a table over seven loads, and the reader reduces the wire
+# behind a pin to an effective capacitance, where the flat netlist times the level's own wire.
 VIEW_TOLERANCE = 2
 
-# The flat sessions take several times longer, so they are listed first and start first.
-VIEW_TABLES = $(foreach style,flat view,$(foreach scenario,$(VIEW_SCENARIOS),$(VIEW_WORK)/$(scenario)_$(style)/pins.txt))
+view_parts = $(shell seq 1 $(VIEW_PARTS_$(1)_$(2)))
+VIEW_TABLES = $(foreach style,flat view,$(foreach level,$(VIEW_LEVELS),$(foreach scenario,$(VIEW_SCENARIOS),\
+	$(foreach part,$(call view_parts,$(level),$(style)),\
+	$(VIEW_WORK)/$(level)_$(scenario)_$(style)_$(part)_$(VIEW_PARTS_$(level)_$(style))/pins.txt))))
 view_word = $(word $(1),$(subst _, ,$(2)))
+view_tables = $(foreach part,$(call view_parts,$(1),$(3)),$(VIEW_WORK)/$(1)_$(2)_$(3)_$(part)_$(VIEW_PARTS_$(1)_$(3))/pins.txt)
 
 .PHONY: view-compare view-compare-selftest view-compare-force
 
-$(VIEW_WORK)/%/pins.txt: view-compare-force
+$(VIEW_WORK)/wrapper.v: view-compare-force
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/flat/view_wrapper.py --netlist $(FLAT_TOP_NETLIST) --module arf_top --out $@
+
+# Words of a session's folder: level, mode, corner, style, part, parts.
+$(VIEW_WORK)/%/pins.txt: view-compare-force $(VIEW_WORK)/wrapper.v
 	@mkdir -p $(@D)
 	@echo "view compare: $* session, log in $(@D)/sta.log"
-	@$(call flat_inputs,$(call view_word,1,$*),$(call view_word,2,$*),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),\
-		$(FLAT_TOP_SPEF_$(call view_word,2,$*)),$(FLAT_LANE_SPEF_$(call view_word,2,$*)),1,$(@D)) \
-		VIEW_STYLE=$(call view_word,3,$*) VIEW_TABLE=$@ \
-		VIEW_LANE_LIBERTY=$(VIEW_LANE_VIEWS)/arf_lane_$(call view_word,2,$*).lib \
+	@$(call flat_inputs,$(call view_word,2,$*),$(call view_word,3,$*),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),\
+		$(FLAT_TOP_SPEF_$(call view_word,3,$*)),$(FLAT_LANE_SPEF_$(call view_word,3,$*)),1,$(@D)) \
+		VIEW_LEVEL=$(call view_word,1,$*) VIEW_STYLE=$(call view_word,4,$*) VIEW_TABLE=$@ \
+		VIEW_PART=$(call view_word,5,$*)/$(call view_word,6,$*) VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
+		VIEW_LIBERTY_MAX=$(VIEW_LIB_$(call view_word,1,$*)_$(call view_word,3,$*)_max) \
+		VIEW_LIBERTY_MIN=$(VIEW_LIB_$(call view_word,1,$*)_$(call view_word,3,$*)_min) \
+		VIEW_REPORT_PINS="$(VIEW_REPORT_PINS)" \
 		$(VIEW_STA) tests/flat/view_compare.tcl > $(@D)/sta.log 2>&1 || \
 		{ grep -E '^(FAIL|Error)' $(@D)/sta.log; echo "view compare: $* session failed"; exit 1; }
 
 # Every scenario is compared even when a session failed, and a missing table fails its comparison.
 view-compare:
-	@mkdir -p $(VIEW_WORK); rm -f $(VIEW_TABLES); \
+	@mkdir -p $(VIEW_WORK); rm -f $(VIEW_TABLES) $(VIEW_WORK)/wrapper.v; \
 	$(MAKE) --no-print-directory -k -j $(VIEW_SESSIONS) $(VIEW_TABLES); failed=$$?; \
-	for scenario in $(VIEW_SCENARIOS); do \
-		$(PYTHON) tests/flat/view_compare.py --view $(VIEW_WORK)/$${scenario}_view/pins.txt \
-			--flat $(VIEW_WORK)/$${scenario}_flat/pins.txt --tolerance $(VIEW_TOLERANCE) \
-			> $(VIEW_WORK)/$$scenario.txt 2>&1 || failed=1; \
-		cat $(VIEW_WORK)/$$scenario.txt; echo; \
-	done; \
+	$(foreach level,$(VIEW_LEVELS),$(foreach scenario,$(VIEW_SCENARIOS),\
+	$(PYTHON) tests/flat/view_compare.py --view $(call view_tables,$(level),$(scenario),view) \
+		--flat $(call view_tables,$(level),$(scenario),flat) --tolerance $(VIEW_TOLERANCE) \
+		> $(VIEW_WORK)/$(level)_$(scenario).txt 2>&1 || failed=1; \
+	cat $(VIEW_WORK)/$(level)_$(scenario).txt; echo;)) \
 	exit $$failed
 
 view-compare-selftest:
 	$(PYTHON) tests/flat/view_compare_selftest.py
+
+# TOP VIEWS
+# The top's timing views of SS and FF, max and min, for chip integration and the view comparison, written from
+# sign-off's copy of the routed top and its extraction, with the lanes' max and min views of the same corner
+# (flow/scripts/top_views.tcl), the two corners side by side.
+TOP_VIEWS ?= build/arf_top/views
+TOP_VIEW_CORNERS = SS FF
+TOP_VIEW_FILES = $(foreach corner,$(TOP_VIEW_CORNERS),$(foreach side,max min,$(TOP_VIEWS)/arf_top_$(corner)_$(side).lib))
+TOP_VIEW_LANE_SS = slow
+TOP_VIEW_LANE_FF = fast
+TOP_VIEW_OPENROAD = openroad -exit -no_init -no_splash -threads 2
+
+.PHONY: top-views
+top-views:
+	@mkdir -p $(TOP_VIEWS); rm -f $(TOP_VIEW_FILES); failed=0; pids=""; \
+	$(foreach corner,$(TOP_VIEW_CORNERS),\
+	TOP_VIEW_CORNER=$(corner) TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_LIBERTY="$(call asap7_liberty,$(corner)) $(ASAP7_LIBS)/fakeram_256x64.lib" \
+		TOP_VIEW_LANE_MAX=$(VIEW_LANE_VIEWS)/arf_lane_$(TOP_VIEW_LANE_$(corner))_max.lib \
+		TOP_VIEW_LANE_MIN=$(VIEW_LANE_VIEWS)/arf_lane_$(TOP_VIEW_LANE_$(corner))_min.lib \
+		TOP_VIEW_DB=$(FLAT_TOP_OUT)/layout/final.odb TOP_VIEW_SPEF=$(FLAT_TOP_OUT)/parasitics/$(corner).spef \
+		TOP_VIEW_SDC=flow/constraints/arf_top_func.sdc HANDOFF_UNANNOTATED_MAX=0 \
+		$(TOP_VIEW_OPENROAD) flow/scripts/top_views.tcl > $(TOP_VIEWS)/$(corner).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "^View \|^Error\|^\[ERROR" $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(corner).log); \
+	for file in $(TOP_VIEW_FILES); do [ -s $$file ] || { echo "top views: $$file is missing"; failed=1; }; done; \
+	exit $$failed

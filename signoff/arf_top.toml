@@ -20,11 +20,35 @@ sdc = ["flow/constraints/arf_top_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/arf_top_shift.sdc"]
 
+# CORNERS
+# Each lane view holds one clock-to-output table per arc, which serves one side of the analysis: the max
+# view follows the latest paths and the min view the earliest (flow/scripts/view_tables.tcl). Sign-off reads
+# one view per corner, so the kit's three corners are joined by a copy of SS and of FF under the kit's names
+# for the other RC (one set serves both on this kit). Each check then has a pessimistic view at each library
+# corner: setup at SS and hold at FF on the views for them, hold at SS on the slow min view (SS_rcmin) and
+# setup at FF on the fast max view (FF_rcmax).
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "SS_rcmin"
+role = "slow"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "FF_rcmax"
+role = "fast"
+
 [[macro]]
 name = "arf_lane"
 lef = "$views/arf_lane.lef"
 gds = "$lane/6_final.gds"
-lib = { slow = "$views/arf_lane_slow.lib", typical = "$views/arf_lane_typ.lib", fast = "$views/arf_lane_fast.lib" }
+lib = { SS = "$views/arf_lane_slow_max.lib", SS_rcmin = "$views/arf_lane_slow_min.lib", TT = "$views/arf_lane_typ_max.lib", FF = "$views/arf_lane_fast_min.lib", FF_rcmax = "$views/arf_lane_fast_max.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

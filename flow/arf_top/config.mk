@@ -6,8 +6,13 @@ TOP_DIR = flow/arf_top
 # LANE VIEWS
 LANE_VIEWS ?= build/arf_lane/views
 export LANE_LEF ?= $(LANE_VIEWS)/arf_lane.lef
-export LANE_SLOW_LIB ?= $(LANE_VIEWS)/arf_lane_slow.lib
-export LANE_FAST_LIB ?= $(LANE_VIEWS)/arf_lane_fast.lib
+# Each corner's main view is the one for the check that binds there: the max view at the slow corner and the
+# min view at the fast one. The timing ECO also reads the other view of each corner, for the other side of
+# the analysis (lane_views.tcl, timing_eco.tcl).
+export LANE_SLOW_LIB ?= $(LANE_VIEWS)/arf_lane_slow_max.lib
+export LANE_FAST_LIB ?= $(LANE_VIEWS)/arf_lane_fast_min.lib
+export LANE_SLOW_MIN_LIB ?= $(LANE_VIEWS)/arf_lane_slow_min.lib
+export LANE_FAST_MAX_LIB ?= $(LANE_VIEWS)/arf_lane_fast_max.lib
 export LANE_GDS ?= build/arf_lane/results/asap7/arf_lane/eco/6_final.gds
 export LANE_CLOCK ?= build/arf_top/lane_clock.txt
 

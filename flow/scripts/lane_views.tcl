@@ -1,6 +1,7 @@
 set results $::env(LANE_RESULTS)
 set views $::env(LANE_VIEWS)
 set corner $::env(VIEW_CORNER)
+source [file dirname [info script]]/view_tables.tcl
 set platform /opt/orfs/flow/platforms/asap7
 
 # LIBERTY OF ONE CORNER
@@ -20,112 +21,101 @@ read_spef $results/6_final.spef
 
 # CONSTRAINTS
 # The functional SDC without its port driving cells, whose delay write_timing_model would otherwise fold
-# into every arc. The top times its own drivers. Scan enable stays free, so the view keeps the shift arcs.
+# into every arc, and without its output loads: write_timing_model's arrival keeps the SDC's load, and each
+# table then adds the reader's load on top of it (5.5 ps at alarm_valid at FF in runs/view_compare_2.rst).
+# The top times its own drivers and loads. Scan enable stays free, so the view keeps the shift arcs.
 set file [open $::env(LANE_SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
+regsub -all -line {^set_load .*$} $text {} text
 set ::clock_tree_built 1
 eval $text
 set_clock_latency -source 0 [all_clocks]
 
 # PORT SLEWS
 # The view's checks are scalars. Setup is written at the worst slew that the top may present on each
-# interface (the first pattern that a port matches), and hold at an ideal edge, where the lane's input stages are fastest. Each input also carries
-# that slew as its max_transition, so that the top repairs its nets to it. With ideal edges and no limit,
-# map_active's setup came out 17 ps short of flat timing, and the far lanes' map pins saw up to 529 ps.
+# interface (the first pattern that a port matches), and hold at an ideal edge, where the lane's input stages
+# are fastest. Each input also carries that slew as its max_transition, so that the top repairs its nets to it.
+# With ideal edges and no limit, map_active's setup came out 17 ps short of flat timing, and the far lanes' map
+# pins saw up to 529 ps.
+# The clock pin's slew moves the lane's whole tree. The views hold for any slew between a floor of 10 ps and
+# the clock pin's max_transition of 25 ps: the checks and arcs that a slow tree makes pessimistic (hold at
+# inputs, setup at outputs) are measured at the bound, and those that a fast tree does (setup at inputs, hold
+# at outputs) at the floor. The model itself is written at the bound. The top's H-tree leaf presents 12.9 ps
+# at FF and 21.5 ps at SS (runs/view_compare_2.rst); an ideal edge as the floor cost 10 ps of setup at SS.
+set clock_slew_bound 25
+set clock_slew_floor 10
 set data_inputs [lmap port [get_ports -filter "direction == input" *] {get_full_name $port}]
 set data_inputs [lsearch -all -inline -not -exact $data_inputs core_clk]
-set slew_bounds {map_active* 250 rx_tvalid 120 rx_* 50 cfg_* 100 epoch_* 250 rst_n 200 scan_* 250}
-proc slow_edges {bounds} {
-  foreach {slew pattern} [lreverse $bounds] {
-    set_input_transition $slew [get_ports $pattern]
-  }
-}
-proc fast_edges {inputs} {
-  set_input_transition 0 [get_ports $inputs]
-}
-slow_edges $slew_bounds
-set_input_transition 25 [get_ports core_clk]
+set slew_bounds [list core_clk $clock_slew_bound map_active* 250 rx_tvalid 120 rx_* 50 cfg_* 100 epoch_* 250 \
+  rst_n 200 scan_* 250]
+view_slow_edges $slew_bounds core_clk
+view_clock_edges core_clk $clock_slew_bound
 
 # TIMING MODEL
+# write_timing_model's own file is the raw material of both views of this corner (view_tables.tcl).
 report_checks -path_delay min_max -format end -group_path_count 3
-write_timing_model -library_name $view_name -cell_name arf_lane $views/$view_name.lib
+set raw $views/${view_name}_raw.lib
+write_timing_model -library_name $view_name -cell_name arf_lane $raw
 
-# DERATES AND EDGES ON THE CHECKS
-# write_timing_model sets the SDC's derates aside, so its checks are nominal, while sign-off and flat timing
-# derate the lane's data paths and its clock tree. Each input's setup takes the difference between its derated
-# and nominal margins, and each hold the difference between its derated margin at an ideal edge and the nominal
-# one that the model holds. The top derates the clock-to-output arcs itself, as it does every cell delay.
+# CLOCK-TO-OUTPUT ARRIVALS AND DERATED CHECKS
+# write_timing_model sets the SDC's derates aside, so its checks and tables are nominal, while sign-off and
+# flat timing derate the lane's data paths and its clock tree. Each input's setup takes the difference between
+# its derated margin (clock at its floor) and the nominal one that the model holds, and each hold the
+# difference between its derated margin at an ideal data edge (clock at its bound) and the nominal one.
+# Each clock-to-output table goes to the latest derated arrival (clock at its bound) in the max view and to
+# the earliest (clock at its floor) in the min view, divided by the global derate that the top applies to the
+# arc itself (view_tables.tcl). Loads are as write_timing_model reads them: the lane's own wire only.
+set outputs [lmap port [get_ports -filter "direction == output" *] {get_full_name $port}]
+set factors [view_global_derates $text]
 set_input_delay 0 -clock core_clk [get_ports $data_inputs]
 set period [get_property [get_clocks core_clk] period]
 
-proc input_margins {inputs side period} {
-  set margins [dict create]
-  foreach name $inputs {
-    foreach edge {rise fall} {
-      set worst ""
-      foreach end [find_timing_paths -${edge}_from [get_ports $name] -path_delay $side -group_path_count 1] {
-        set slack [get_property $end slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-      if {$worst ne ""} {
-        dict set margins $name $edge [expr {$side eq "max" ? $period - $worst : -$worst}]
-      }
-    }
-  }
-  return $margins
-}
+set late_arrivals [view_output_arrivals $outputs]
+view_clock_edges core_clk $clock_slew_floor
+set early_arrivals [view_output_arrivals $outputs]
+set derated [dict create max [view_input_margins $data_inputs max $period]]
+view_clock_edges core_clk $clock_slew_bound
+view_fast_edges $data_inputs
+dict set derated min [view_input_margins $data_inputs min $period]
+set derated_arrivals [view_side_arrivals $late_arrivals $early_arrivals]
 
-set derated [dict create max [input_margins $data_inputs max $period]]
-fast_edges $data_inputs
-dict set derated min [input_margins $data_inputs min $period]
 unset_timing_derate
-slow_edges $slew_bounds
-set nominal [dict create max [input_margins $data_inputs max $period] min [input_margins $data_inputs min $period]]
+view_slow_edges $slew_bounds core_clk
+set nominal [dict create max [view_input_margins $data_inputs max $period] min [view_input_margins $data_inputs min $period]]
+set nominal_arrivals [view_output_arrivals $outputs]
 
-set file [open $views/$view_name.lib]
-set lines [split [read $file] \n]
-close $file
-set port ""
-set side ""
-set edge ""
-set changed 0
-set limited 0
-set output {}
-foreach line $lines {
-  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> port]} {
-    set side ""
-    set edge ""
-  } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
-    foreach {pattern slew} $slew_bounds {
-      if {[string match $pattern $port]} {
-        append line "\n${indent}max_transition : $slew;"
-        incr limited
-        break
+set check_steps {}
+foreach side {max min} {
+  dict for {port edges} [dict get $derated $side] {
+    dict for {edge margin} $edges {
+      if {![dict exists $nominal $side $port $edge]} {
+        error "no nominal $side margin at $port ($edge) to measure its derate"
       }
+      dict set check_steps $side $port core_clk $edge [expr {$margin - [dict get $nominal $side $port $edge]}]
     }
-  } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {
-    set side [expr {$kind eq "setup_rising" ? "max" : $kind eq "hold_rising" ? "min" : ""}]
-    set edge ""
-  } elseif {$side ne "" && [regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-  } elseif {$side ne "" && $edge ne "" && [regexp {^(\s*)values\("([^"]+)"\)(.*)$} $line -> indent values rest]} {
-    if {![dict exists $derated $side $port $edge] || ![dict exists $nominal $side $port $edge]} {
-      error "no $side path from $port ($edge) to measure its derate"
-    }
-    set step [expr {[dict get $derated $side $port $edge] - [dict get $nominal $side $port $edge]}]
-    set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $step}]}] ,]
-    set line "${indent}values(\"$values\")$rest"
-    incr changed
   }
-  lappend output $line
 }
-set file [open $views/$view_name.lib w]
-puts -nonewline $file [join $output \n]
-close $file
-puts "Derated checks: $changed tables in $view_name, slew limits on $limited inputs"
+set output_steps [view_output_steps $nominal_arrivals $derated_arrivals $factors]
+
+# MAX AND MIN VIEWS
+# The reader's global factors are those of this SDC: late [dict get $factors late], early [dict get $factors early].
+foreach side {max min} {
+  set counts [view_rewrite $raw $views/${view_name}_$side.lib ${view_name}_$side $side $check_steps \
+    $output_steps $slew_bounds]
+  puts "View ${view_name}_$side: [dict get $counts checks] derated checks, [dict get $counts arcs] clock-to-output\
+    tables, slew limits on [dict get $counts limits] inputs, supplies as power pins"
+}
+dict for {port clocks} $output_steps {
+  dict for {clock edges} $clocks {
+    dict for {edge sides} $edges {
+      puts [format "Arc step %s from %s %s: min %+.2f ps, max %+.2f ps" $port $clock $edge \
+        [dict get $sides min] [dict get $sides max]]
+    }
+  }
+}
+file delete $raw
 
 # ABSTRACT
 # One per lane, from any corner. Every layer that the lane uses is covered, so the top routes over it

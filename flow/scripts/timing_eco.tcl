@@ -1,6 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# At the top, each corner's lane view serves the side of the analysis that binds there (the max view at slow,
+# the min view at fast). The other side of each corner reads the lane's other view, as sign-off's SS_rcmin and
+# FF_rcmax corners do, so that the repairs here see every check on a pessimistic view.
+foreach {variable corner side} {LANE_SLOW_MIN_LIB slow -min LANE_FAST_MAX_LIB fast -max} {
+  if {[info exists ::env($variable)] && $corner in $::env(CORNERS)} {
+    read_liberty -corner $corner $side $::env($variable)
+  }
+}
+
 # FINISHED BLOCK
 # The flow's own extraction serves both corners.
 set source $::env(ECO_SOURCE)

@@ -3,7 +3,7 @@ import argparse
 import statistics
 import sys
 
-HEADER_KEYS = ("style", "mode", "corner")
+HEADER_KEYS = ("style", "level", "mode", "corner", "part")
 CHECKS = ("setup", "hold")
 DIRECTIONS = ("input", "output")
 
@@ -31,9 +31,9 @@ def read_table(path, style, problems):
             key = words[1] if len(words) > 1 else ""
             if key in HEADER_KEYS and len(words) == 3 and not columns:
                 header[key] = words[2]
-            elif key == "reference" and len(words) == 4 and not columns:
+            elif key == "reference" and len(words) == 5 and not columns:
                 try:
-                    header["reference"][words[2]] = float(words[3])
+                    header["reference"][words[2]] = (float(words[3]), words[4])
                 except ValueError:
                     problems.append(f"{where}: unparsed reference line: {line}")
             elif key == "rows" and len(words) == 3 and columns:
@@ -89,31 +89,77 @@ def show(value):
     return "-" if value is None else f"{value:.1f}"
 
 
+def read_parts(paths, style, problems):
+    """The parts of one style's table, merged: header of the first part, pins of all. Every part K/N of one
+    N must be there once, with the same level, mode, corner and reference."""
+    merged_header, merged = None, {}
+    seen = {}
+    for path in paths:
+        header, pins = read_table(path, style, problems)
+        part = header.get("part", "")
+        try:
+            index, count = (int(word) for word in part.split("/"))
+            if not 1 <= index <= count:
+                raise ValueError
+        except ValueError:
+            if "part" in header:
+                problems.append(f"{style} table {path}: unparsed part {part}")
+            continue
+        if merged_header is None:
+            merged_header = header
+        else:
+            for key in ("level", "mode", "corner", "reference"):
+                if header.get(key) != merged_header.get(key):
+                    problems.append(f"{style} table {path}: {key} differs from the first part's")
+        if (index, count) in seen:
+            problems.append(f"{style} table {path}: part {part} also in {seen[index, count]}")
+        seen[index, count] = path
+        for name, row in pins.items():
+            if name in merged:
+                problems.append(f"{style} table {path}: pin {name} also in another part")
+            merged[name] = row
+    counts = {count for _, count in seen}
+    if len(counts) > 1:
+        problems.append(f"{style} tables: parts of different splits {sorted(counts)}")
+    for count in counts:
+        for index in range(1, count + 1):
+            if (index, count) not in seen:
+                problems.append(f"{style} tables: part {index}/{count} is missing")
+    return merged_header or {"reference": {}}, merged
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--view", required=True, help="table from the lane views")
-    parser.add_argument("--flat", required=True, help="table from the flat netlists")
+    parser.add_argument("--view", required=True, nargs="+", help="parts of the table from the views")
+    parser.add_argument("--flat", required=True, nargs="+", help="parts of the table from the flat netlists")
     parser.add_argument("--tolerance", required=True, type=float,
                         help="ps by which a view slack may exceed the flat slack")
     parser.add_argument("--shown", type=int, default=20, help="FAIL lines printed before the count")
     arguments = parser.parse_args()
 
     problems = []
-    view_header, view = read_table(arguments.view, "view", problems)
-    flat_header, flat = read_table(arguments.flat, "flat", problems)
-    scenario = f"{view_header.get('mode', '?')} {view_header.get('corner', '?')}"
-    for key in ("mode", "corner"):
+    view_header, view = read_parts(arguments.view, "view", problems)
+    flat_header, flat = read_parts(arguments.flat, "flat", problems)
+    scenario = " ".join(view_header.get(key, "?") for key in ("level", "mode", "corner"))
+    for key in ("level", "mode", "corner"):
         if key in view_header and key in flat_header and view_header[key] != flat_header[key]:
             problems.append(f"tables differ in {key}: view {view_header[key]}, flat {flat_header[key]}")
 
+    # Both styles must count the port budgets from the same register, so that a pin's gap is the view's own.
     for clock in sorted(set(view_header["reference"]) | set(flat_header["reference"])):
-        view_mean = view_header["reference"].get(clock)
-        flat_mean = flat_header["reference"].get(clock)
+        view_mean, view_pin = view_header["reference"].get(clock, (None, None))
+        flat_mean, flat_pin = flat_header["reference"].get(clock, (None, None))
         if view_mean is None or flat_mean is None:
-            print(f"reference {clock}: view {show(view_mean)} ps, flat {show(flat_mean)} ps")
-        else:
-            print(f"reference {clock}: mean register arrival view {view_mean:.1f} ps, flat {flat_mean:.1f} ps, "
-                  f"view minus flat {view_mean - flat_mean:+.1f} ps")
+            problems.append(f"reference {clock}: in one table only (view {show(view_mean)} ps, "
+                            f"flat {show(flat_mean)} ps)")
+            continue
+        if view_pin == "edge" and flat_pin == "edge":
+            print(f"reference {clock}: port delays count from the clock's edge at the port in both styles")
+            continue
+        print(f"reference {clock}: mean register arrival view {view_mean:.1f} ps, flat {flat_mean:.1f} ps, "
+              f"view minus flat {view_mean - flat_mean:+.1f} ps, register {view_pin}")
+        if view_pin != flat_pin:
+            problems.append(f"reference {clock}: the view counts from {view_pin}, flat timing from {flat_pin}")
 
     pin_failures = []
     differences = {(check, direction): [] for check in CHECKS for direction in DIRECTIONS}
