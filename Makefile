@@ -92,7 +92,7 @@ signoff:
 # side by side and the steps of each group in turn, which keeps the load near 15 threads (8 for the lane flow,
 # 4 for the bench and mutants, about 2 for the top synthesis and 1 for the quick group).
 CI_WORK  = build/ci
-CI_STEPS = lock model cases view-compare-selftest four-state bench-top bench-lane lane-place floorplan floorplan-selftest lane-early \
+CI_STEPS = lock model cases view-compare-selftest spef-ground-selftest four-state bench-top bench-lane lane-place floorplan floorplan-selftest lane-early \
 	top-synth top-early
 
 define ci_step
@@ -141,7 +141,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-steps: ci-quick ci-function ci-lane ci-top
-ci-quick: ci-lock ci-model ci-cases ci-view-compare-selftest ci-four-state
+ci-quick: ci-lock ci-model ci-cases ci-view-compare-selftest ci-spef-ground-selftest ci-four-state
 ci-function: ci-bench-top ci-bench-lane
 ci-lane: ci-lane-place ci-lane-checks
 ci-lane-checks: ci-floorplan ci-floorplan-selftest ci-lane-early
@@ -157,10 +157,13 @@ ci-model:
 # The generated case files must equal the committed ones byte for byte, with none missing or extra.
 ci-cases:
 	$(call ci_step,cases,rm -rf $(CI_WORK)/cases && $(PYTHON) model/gen_cases.py --out $(CI_WORK)/cases \
-		&& diff -r -q -x checks -x view_compare tests/cases $(CI_WORK)/cases && echo "$$(ls $(CI_WORK)/cases | wc -l) case files match")
+		&& diff -r -q -x checks -x view_compare -x spef_ground tests/cases $(CI_WORK)/cases && echo "$$(ls $(CI_WORK)/cases | wc -l) case files match")
 
 ci-view-compare-selftest:
 	$(call ci_step,view-compare-selftest,$(PYTHON) tests/flat/view_compare_selftest.py)
+
+ci-spef-ground-selftest:
+	$(call ci_step,spef-ground-selftest,$(PYTHON) tests/flat/spef_ground_selftest.py)
 
 ci-four-state:
 	$(call ci_step,four-state,sh tests/four_state/run.sh)

@@ -48,9 +48,21 @@ LANE_ROUTED ?= build/arf_lane/results/asap7/arf_lane/eco/6_final
 TOP_ROUTED  ?= build/arf_top/results/asap7/arf_top/eco/6_final
 LANE_SPEF   ?= $(LANE_ROUTED).spef
 TOP_SPEF    ?= $(TOP_ROUTED).spef
+# The flat check reads each level's SPEF under its instance, where sta drops the coupling capacitors on nodes
+# of nets that cross the lane's edge, so it reads copies with every coupling capacitor grounded
+# (tests/flat/spef_ground.py).
+CHECKS_SPEF = $(CHECKS_WORK)/spef
 FLAT_ENV = CHECK_NETLISTS="$(LANE_ROUTED).v $(TOP_ROUTED).v" CHECK_TOP=arf_top \
-	CHECK_SPEFS="$(TOP_SPEF) $(foreach k,0 1 2 3,u_lane$(k)=$(LANE_SPEF))" \
+	CHECK_SPEFS="$(CHECKS_SPEF)/top.spef $(foreach k,0 1 2 3,u_lane$(k)=$(CHECKS_SPEF)/lane.spef)" \
 	CHECK_TARGETS=tests/checks/clock_targets.tcl
+
+$(CHECKS_SPEF)/top.spef: $(TOP_SPEF) tests/flat/spef_ground.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/flat/spef_ground.py $< $@.part && mv $@.part $@
+
+$(CHECKS_SPEF)/lane.spef: $(LANE_SPEF) tests/flat/spef_ground.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/flat/spef_ground.py $< $@.part && mv $@.part $@
 
 check-lane-routed:
 	$(call checks_run,CHECK_DB=$(LANE_ROUTED).odb CHECK_SPEF=$(LANE_SPEF) CHECK_CORNER=SS \
@@ -60,7 +72,7 @@ check-lane-routed:
 	$(call checks_run,CHECK_DB=$(LANE_ROUTED).odb CHECK_TARGETS=tests/checks/clock_targets.tcl \
 		$(CHECKS_OPENROAD) tests/checks/routed_layout.tcl,lane_routed)
 
-check-top-routed:
+check-top-routed: $(CHECKS_SPEF)/top.spef $(CHECKS_SPEF)/lane.spef
 	$(call checks_run,$(FLAT_ENV) CHECK_CORNER=SS $(CHECKS_STA) tests/checks/clock_tree.tcl,flat_clock_ss)
 	$(call checks_run,$(FLAT_ENV) CHECK_CORNER=FF $(CHECKS_STA) tests/checks/clock_tree.tcl,flat_clock_ff)
 	$(call checks_run,CHECK_DB=$(TOP_ROUTED).odb CHECK_TARGETS=tests/checks/clock_targets.tcl \

@@ -20,7 +20,7 @@ TOP_SCAN_DB  ?= $(firstword $(wildcard $(SCRIPTS_TOP_FINAL)/6_final.odb) $(SCRIP
 LANE_CHAINS  ?= $(SCRIPTS_LANE_RESULTS)/scan_chains.json
 TOP_CHAINS   ?= $(SCRIPTS_TOP_RESULTS)/scan_chains.json
 
-.PHONY: scan-lane scan-top scan-selftest flat-timing flat-timing-placed flat-timing-selftest signoff-scripts \
+.PHONY: flat-spef scan-lane scan-top scan-selftest flat-timing flat-timing-placed flat-timing-selftest signoff-scripts \
 	signoff-scripts-selftest
 
 # SCAN SHIFT
@@ -68,10 +68,25 @@ FLAT_TOP_OUT     ?= build/signoff/arf_top
 FLAT_LANE_OUT    ?= build/signoff/arf_lane
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_OUT)/layout/final.v
-FLAT_TOP_SPEF_slow  ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
-FLAT_TOP_SPEF_fast  ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
-FLAT_LANE_SPEF_slow ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
-FLAT_LANE_SPEF_fast ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
+# Each level's SPEF is read under its instance, where sta drops the coupling capacitors on nodes of nets that
+# cross the lane's edge (the lane's vd_data[14] read 1.9 fF of its 5.5 fF), so the flat sessions read copies
+# with every coupling capacitor grounded on its own net's node (tests/flat/spef_ground.py).
+FLAT_SPEF_WORK = $(FLAT_WORK)/spef
+FLAT_TOP_SPEF_slow  ?= $(FLAT_SPEF_WORK)/top_SS.spef
+FLAT_TOP_SPEF_fast  ?= $(FLAT_SPEF_WORK)/top_FF.spef
+FLAT_LANE_SPEF_slow ?= $(FLAT_SPEF_WORK)/lane_SS.spef
+FLAT_LANE_SPEF_fast ?= $(FLAT_SPEF_WORK)/lane_FF.spef
+FLAT_SPEFS = $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) $(FLAT_LANE_SPEF_slow) $(FLAT_LANE_SPEF_fast)
+
+$(FLAT_SPEF_WORK)/top_%.spef: $(FLAT_TOP_OUT)/parasitics/%.spef tests/flat/spef_ground.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/flat/spef_ground.py $< $@.part && mv $@.part $@
+
+$(FLAT_SPEF_WORK)/lane_%.spef: $(FLAT_LANE_OUT)/parasitics/%.spef tests/flat/spef_ground.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/flat/spef_ground.py $< $@.part && mv $@.part $@
+
+flat-spef: $(FLAT_SPEFS)
 FLAT_LIBERTY_slow = $(call asap7_liberty,SS) $(ASAP7_LIBS)/fakeram_256x64.lib
 FLAT_LIBERTY_fast = $(call asap7_liberty,FF) $(ASAP7_LIBS)/fakeram_256x64.lib
 
@@ -99,7 +114,7 @@ flat_summary = missing=0; \
 	echo "path classes by mode and corner in $(1)/summary.txt"; [ $$missing -eq 0 ]
 
 # The four sessions run side by side on three threads each, and each prints its verdicts to a file of its own.
-flat-timing:
+flat-timing: $(FLAT_SPEFS)
 	@mkdir -p $(FLAT_WORK); failed=0; pids=""; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	( $(call flat_session,$(mode),$(corner),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(FLAT_TOP_SPEF_$(corner)),\
@@ -188,7 +203,7 @@ $(VIEW_WORK)/wrapper.v: view-compare-force
 	@$(PYTHON) tests/flat/view_wrapper.py --netlist $(FLAT_TOP_NETLIST) --module arf_top --out $@
 
 # Words of a session's folder: level, mode, corner, style, part, parts.
-$(VIEW_WORK)/%/pins.txt: view-compare-force $(VIEW_WORK)/wrapper.v
+$(VIEW_WORK)/%/pins.txt: view-compare-force $(VIEW_WORK)/wrapper.v $(FLAT_SPEFS)
 	@mkdir -p $(@D)
 	@echo "view compare: $* session, log in $(@D)/sta.log"
 	@$(call flat_inputs,$(call view_word,2,$*),$(call view_word,3,$*),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),\

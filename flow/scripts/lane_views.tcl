@@ -73,6 +73,7 @@ set_input_delay 0 -clock core_clk [get_ports $data_inputs]
 set period [get_property [get_clocks core_clk] period]
 
 set late_arrivals [view_output_arrivals $outputs]
+set output_slews [view_output_slews $outputs]
 view_clock_edges core_clk $clock_slew_floor
 set early_arrivals [view_output_arrivals $outputs]
 set derated [dict create max [view_input_margins $data_inputs max $period]]
@@ -103,9 +104,10 @@ set output_steps [view_output_steps $nominal_arrivals $derated_arrivals $factors
 # The reader's global factors are those of this SDC: late [dict get $factors late], early [dict get $factors early].
 foreach side {max min} {
   set counts [view_rewrite $raw $views/${view_name}_$side.lib ${view_name}_$side $side $check_steps \
-    $output_steps $slew_bounds]
+    $output_steps $slew_bounds $output_slews]
   puts "View ${view_name}_$side: [dict get $counts checks] derated checks, [dict get $counts arcs] clock-to-output\
-    tables, slew limits on [dict get $counts limits] inputs, supplies as power pins"
+    tables, slew limits on [dict get $counts limits] inputs, [dict get $counts slews] transition tables\
+    raised to the output's slew, supplies as power pins"
 }
 dict for {port clocks} $output_steps {
   dict for {clock edges} $clocks {

@@ -128,6 +128,7 @@ set outputs [lmap port [get_ports -filter "direction == output" *] {get_full_nam
 set factors [view_global_derates $text]
 
 set late_arrivals [view_output_arrivals $outputs]
+set output_slews [view_output_slews $outputs]
 view_clock_edges $clock_ports $clock_slew_floor
 set early_arrivals [view_output_arrivals $outputs]
 set derated [dict create max [clock_margins $check_clocks max]]
@@ -162,8 +163,9 @@ set output_steps [view_output_steps $nominal_arrivals $derated_arrivals $factors
 # MAX AND MIN VIEWS
 foreach side {max min} {
   set counts [view_rewrite $raw $views/arf_top_${corner}_$side.lib arf_top_${corner}_$side $side $check_steps \
-    $output_steps $slew_bounds]
+    $output_steps $slew_bounds $output_slews]
   puts "View arf_top_${corner}_$side: [dict get $counts checks] derated checks, [dict get $counts arcs]\
-    clock-to-output tables, slew limits on [dict get $counts limits] inputs, supplies as power pins"
+    clock-to-output tables, slew limits on [dict get $counts limits] inputs, [dict get $counts slews] transition tables\
+    raised to the output's slew, supplies as power pins"
 }
 file delete $raw

@@ -104,6 +104,22 @@ proc view_side_arrivals {late early} {
   return $found
 }
 
+# {port {rise|fall ps}}: the latest slew at each output's own vertex, after the lane's or the top's own wire.
+proc view_output_slews {outputs} {
+  set found {}
+  foreach name $outputs {
+    set pin [sta::get_port_pin [get_ports $name]]
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {![string is double -strict $slew]} {
+        error "no slew at $name ($edge)"
+      }
+      dict set found $name $edge $slew
+    }
+  }
+  return $found
+}
+
 # {port {clock {rise|fall {min|max ps}}}}: the shift that takes each clock-to-output table, written from the
 # latest nominal arrival, to the derated arrival of each side divided by the reader's factor for that side.
 proc view_output_steps {nominal derated factors} {
@@ -170,15 +186,36 @@ proc view_check_clocks {source} {
   return $found
 }
 
+# The value of a one-dimensional table at x, linear between its points and beyond its ends.
+proc view_interpolate {index table x} {
+  if {[llength $index] != [llength $table] || [llength $index] < 2} {
+    error "table of [llength $table] values over [llength $index] points"
+  }
+  set k 1
+  while {$k < [llength $index] - 1 && $x > [lindex $index $k]} {
+    incr k
+  }
+  set x0 [lindex $index [expr {$k - 1}]]
+  set x1 [lindex $index $k]
+  set y0 [lindex $table [expr {$k - 1}]]
+  set y1 [lindex $table $k]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
 # Rewrites write_timing_model's file into the view of one side (min or max):
 #  - each setup and hold value (recovery and removal alike) takes its derate step, {side {port {clock pin
 #    {edge ps}}}} in check_steps;
 #  - each clock-to-output delay table takes the step of this side from view_output_steps;
+#  - in the max view each output's transition table rises so that at the output's own load (its capacitance,
+#    the level's wire, which the reader adds to its own load) it gives the slew measured at the output
+#    (output_slews): write_timing_model reads the slew off the driving cell's table, before the wire to the
+#    pin, which left the top's cell behind the lane's vd_data[14] too fast at SS. The min view keeps the faster
+#    slew of the cell;
 #  - inputs that match a pattern of slew_bounds {pattern ps ...} get that max_transition;
 #  - VDD and VSS become power and ground pins under a voltage map at the library's nominal voltage; where the
 #    netlist had no supply ports, the two pins go in after the cell's is_macro_cell line.
 # A table, check or supply that the file holds and the steps do not cover stops the script.
-proc view_rewrite {source target library side check_steps output_steps slew_bounds} {
+proc view_rewrite {source target library side check_steps output_steps slew_bounds output_slews} {
   set file [open $source]
   set lines [split [read $file] \n]
   close $file
@@ -187,7 +224,11 @@ proc view_rewrite {source target library side check_steps output_steps slew_boun
   set related ""
   set arc ""
   set edge ""
-  set counts [dict create checks 0 arcs 0 limits 0 supplies 0]
+  set counts [dict create checks 0 arcs 0 limits 0 supplies 0 slews 0]
+  set output_pin 0
+  set pin_load 0
+  set index {}
+  set transition 0
   set output {}
   set skip 0
   set has_supplies [regexp {pin\("VDD"\)} [join $lines \n]]
@@ -222,6 +263,13 @@ proc view_rewrite {source target library side check_steps output_steps slew_boun
       set check ""
       set arc ""
       set edge ""
+      set output_pin 0
+    } elseif {[regexp {^\s*direction : output;} $line]} {
+      set output_pin 1
+    } elseif {$output_pin && [regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_load]} {
+      set output_pin 0
+    } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+      set index [lmap value [split $axis ,] {string trim $value}]
     } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
       foreach {pattern slew} $slew_bounds {
         if {[string match $pattern $port]} {
@@ -235,6 +283,7 @@ proc view_rewrite {source target library side check_steps output_steps slew_boun
       set arc ""
       set related ""
       set edge ""
+      set transition 0
     } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {timing_type : (\w+);} $line -> kind]} {
       switch -- $kind {
@@ -246,9 +295,27 @@ proc view_rewrite {source target library side check_steps output_steps slew_boun
       }
     } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
     } elseif {$arc ne "" && [regexp {^\s*cell_(rise|fall)} $line -> edge]} {
-    } elseif {$arc ne "" && [regexp {^\s*(rise|fall)_transition} $line]} {
-      set edge ""
+    } elseif {$arc ne "" && [regexp {^\s*(rise|fall)_transition} $line -> edge]} {
+      set transition 1
     } elseif {$edge ne "" && ($check ne "" || $arc ne "") && [regexp {^(\s*)values\("([^"]+)"\)(.*)$} $line -> indent values rest]} {
+      if {$transition} {
+        set transition 0
+        set table [lmap value [split $values ,] {string trim $value}]
+        if {$side eq "max" && [llength $table] > 1} {
+          if {![dict exists $output_slews $port $edge]} {
+            error "no measured slew at $port ($edge)"
+          }
+          set own [view_interpolate $index $table $pin_load]
+          set step [expr {max(0.0, [dict get $output_slews $port $edge] - $own)}]
+          set line "${indent}values(\"[join [lmap value $table {format %.5f [expr {$value + $step}]}] ,]\")$rest"
+          if {$step > 0} {
+            dict incr counts slews
+          }
+        }
+        set edge ""
+        lappend output $line
+        continue
+      }
       if {$check ne ""} {
         if {![dict exists $check_steps $check $port $related $edge]} {
           error "no $check check step for $port against $related ($edge)"
