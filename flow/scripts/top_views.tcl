@@ -57,10 +57,11 @@ set_clock_latency -source 0 [all_clocks]
 
 # PORT SLEWS
 # As for the lane's views: setup at each input's slew bound, which the view carries as its max_transition, and
-# hold at an ideal edge; the clocks at their bound (25 ps) for the model, for hold at inputs and setup at
-# outputs, and at their floor (10 ps) for setup at inputs and hold at outputs. The data bounds are those that
-# the SDC's driving cell stays well within on the top's port nets.
-set clock_slew_bound 25
+# hold at an ideal edge; the clocks at their bound (40 ps) for the model, for hold at inputs and setup at
+# outputs, and at their floor (10 ps) for setup at inputs and hold at outputs. The bounds are those that the
+# SDC's driving cell stays within on the top's port nets: on hclk's port net it gives 31 ps at SS, which a
+# 25 ps bound left 2.6 ps optimistic for setup at ahb_hrdata[5] (runs/view_compare_2.rst).
+set clock_slew_bound 40
 set clock_slew_floor 10
 set clock_ports {core_clk hclk}
 set data_inputs [lmap port [get_ports -filter "direction == input" *] {get_full_name $port}]

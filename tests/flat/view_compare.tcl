@@ -3,8 +3,10 @@
 # and corner. view_compare.py compares the two tables.
 #
 # Level lane: arf_top with its four lanes, at every lane pin, with the top's SDC.
-# Level top: arf_top as the one instance u_top of a wrapper with the same ports, at every pin of u_top, with
-# the top's SDC on the wrapper's ports.
+# Level top: at every port of arf_top, with the top's SDC on the ports. The view style times the view as the
+# one instance u_top of a wrapper with the same ports; the flat style times arf_top itself, so that its port
+# nets keep their parasitics (under a wrapper the port's net is the wrapper's, which has none), and names each
+# port u_top/PORT in its table.
 proc need_file {what path} {
   if {![file readable $path]} {
     puts "FAIL  $what: cannot read $path"
@@ -67,21 +69,20 @@ if {$style eq "view"} {
 }
 
 # NETLISTS
-set top_cell [expr {$level eq "lane" ? "arf_top" : "arf_view_wrapper"}]
+set top_cell [expr {$level eq "top" && $style eq "view" ? "arf_view_wrapper" : "arf_top"}]
 if {$style eq "flat"} {
   read_verilog [need_file "lane netlist" $::env(FLAT_LANE_NETLIST)]
 }
 if {$style eq "flat" || $level eq "lane"} {
   read_verilog [need_file "top netlist" $::env(FLAT_TOP_NETLIST)]
 }
-if {$level eq "top"} {
+if {$level eq "top" && $style eq "view"} {
   read_verilog [need_file "wrapper" $::env(VIEW_WRAPPER)]
 }
 if {[catch {link_design $top_cell} message]} {
   puts "FAIL  link $scenario: $message"
   exit 1
 }
-set prefix [expr {$level eq "lane" ? "" : "u_top/"}]
 set lanes [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == arf_lane" *] { get_full_name $cell }]]
 if {($style eq "flat" || $level eq "lane") && [llength $lanes] != 4} {
   puts "FAIL  link $scenario: lane copies [join $lanes {, }], expected four"
@@ -90,8 +91,7 @@ if {($style eq "flat" || $level eq "lane") && [llength $lanes] != 4} {
 
 # PARASITICS
 if {$style eq "flat" || $level eq "lane"} {
-  set path_option [expr {$level eq "lane" ? {} : [list -path u_top]}]
-  if {[catch {read_spef {*}$path_option [need_file "top SPEF" $::env(FLAT_TOP_SPEF)]} message]} {
+  if {[catch {read_spef [need_file "top SPEF" $::env(FLAT_TOP_SPEF)]} message]} {
     puts "FAIL  parasitics $scenario: top SPEF: $message"
     exit 1
   }
@@ -143,6 +143,14 @@ set ::clock_tree_built $::env(FLAT_PROPAGATED)
 set channel [open [need_file "$mode SDC" $::env(FLAT_SDC)]]
 set sdc [read $channel]
 close $channel
+# At the top level a bound that ignores clock latency (set_max_delay -ignore_clock_latency on core_rst_n,
+# ahb_hresetn and the crossings between hclk and core_clk) is a budget inside the block, which the block's own
+# sign-off times and which no Liberty check can carry: the view's check counts the clock's latency inside the
+# block. Both styles leave those bounds out, so that each port is compared on the check that the view holds.
+if {$level eq "top"} {
+  set removed [regsub -all -line {^\s*set_max_delay .*-ignore_clock_latency.*$} $sdc {} sdc]
+  puts "Constraints $scenario: $removed bounds that ignore clock latency left out"
+}
 if {![regsub -line {^source /opt/signoff/sdc.tcl$} $sdc "&\nview_reference_overrides" sdc]} {
   puts "FAIL  constraints $scenario: the SDC does not source /opt/signoff/sdc.tcl"
   exit 1
@@ -201,9 +209,13 @@ set patterns [expr {[info exists ::env(VIEW_PINS)] ? $::env(VIEW_PINS) : "*"}]
 set pins {}
 set index 0
 foreach instance $instances {
-  set names [lsort [lmap pin [get_pins [lmap pattern $patterns { string cat $instance/ $pattern }]] {get_full_name $pin}]]
-  foreach name $names {
-    set pin [get_pins $name]
+  if {$level eq "top" && $style eq "flat"} {
+    set found [lmap port [get_ports $patterns] {sta::get_port_pin $port}]
+  } else {
+    set found [get_pins [lmap pattern $patterns { string cat $instance/ $pattern }]]
+  }
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $found] {
+    set name [get_full_name $pin]
     if {[get_property $pin direction] ni {input output}} continue
     if {[file tail $name] in [concat $clocks VDD VSS]} continue
     if {$index % $parts == $part - 1} {
@@ -224,17 +236,23 @@ proc inside {instance name} {
 
 # The driver outside the instance for an input, inside it for an output. The connected pins run across the
 # hierarchy, so a pin finds its driver behind the hierarchical pin. A top-level port drives an input of the
-# wrapper's instance.
+# wrapper's instance; at a port of arf_top itself an input is its own driver and an output has the cell that
+# drives its net.
 proc driver_of {pin} {
   set instance [file dirname [get_full_name $pin]]
   set input [expr {[get_property $pin direction] eq "input"}]
+  set port [$pin is_top_level_port]
+  if {$port && $input} {
+    return $pin
+  }
   set driver ""
   set connected [$pin connected_pin_iterator]
   while {[$connected has_next]} {
     set other [$connected next]
     if {[$other is_hierarchical] || ![$other is_driver]} continue
     set other_name [get_full_name $other]
-    if {[$other is_top_level_port] ? $input : [inside $instance $other_name] != $input} {
+    if {$port ? $other_name ne [get_full_name $pin] : [$other is_top_level_port] ? $input :
+        [inside $instance $other_name] != $input} {
       set driver $other
       break
     }
@@ -266,6 +284,9 @@ set rows {}
 set started [clock seconds]
 foreach pin $pins {
   set name [get_full_name $pin]
+  if {[$pin is_top_level_port]} {
+    set name u_top/$name
+  }
   set direction [get_property $pin direction]
   set setup -
   set hold -
