@@ -6,7 +6,7 @@ by working concrete cases through it and keeping only faults that could be
 shown. Findings DR-1 to DR-12 come from that review, and a second review of
 the plan added S-1 to S-4. The block specification and the interface
 specification carry the fixes below, and each row names the bench run, layout
-run or script that covers it. The closure findings R-1 to R-17 at the end came
+run or script that covers it. The closure findings R-1 to R-23 at the end came
 later, from the routed databases and their sign-off runs.
 
 .. list-table::
@@ -430,12 +430,22 @@ that covers it and whether the fault is still open.
        24.1 ps at FF and up to 40.6 ps at SS, since each output arc follows
        the latest path and serves both checks.
      - serious
-     - None yet. Hold across the lane edge is closed by flat timing, which
-       passes, and the top's own sign-off and the hand-off views carry the
-       optimism. ``make view-compare`` fails until the views' output arcs
-       hold the earliest path for hold.
-     - ``make view-compare``; ``runs/view_compare_1.rst``
-     - open
+     - Each corner has a max view, whose clock-to-output tables follow the
+       latest derated arrival with the lane's clock pin at 25 ps, and a min
+       view, which follows the earliest with the clock pin at 10 ps, each
+       divided by the top's global derate (``view_tables.tcl``). The top's
+       flow reads slow max and fast min, its ECO the other two, and
+       sign-off adds the corners ``SS_rcmin`` (slow min) and ``FF_rcmax``
+       (fast max). The views are written without the SDC's output loads
+       (R-18), with the slew after the lane's own wire (R-20) and with
+       ``VDD`` and ``VSS`` as power pins. The top's views are written the
+       same way, and ``make signoff`` compares both levels' views with
+       flat timing at every pin (steps ``view-compare-lane`` and
+       ``view-compare-top``).
+     - ``make view-compare``; ``runs/view_compare_2.rst``;
+       ``runs/make_signoff_4.rst``
+     - fixed: both comparisons pass at every pin on the recorded run
+       ``make_signoff_4``; closes with the release 1.1 run
    * - R-17
      - Built from synthesis on the first recorded clean run's lane views,
        the top reads -123.6 ps at global route and -141.7 ps routed, on
@@ -451,6 +461,75 @@ that covers it and whether the fault is still open.
        route read +30.4 ps of setup and +15.0 ps of hold, the routed top
        +6.3 ps before its ECO and +12.1 ps after it, and the top ended
        SIGNOFF PASS
+   * - R-18
+     - ``write_timing_model`` keeps the SDC's output load in the arrival
+       of each clock-to-output table and then adds the reader's load: at
+       ``alarm_valid`` at FF the table read 245.6 ps at 1.44 fF with the
+       SDC's 5 fF and 238.9 ps without.
+     - moderate
+     - The views are written from the SDC without ``set_load``, as they
+       already were without ``set_driving_cell``.
+     - ``runs/view_compare_2.rst``
+     - fixed in the views
+   * - R-19
+     - sta reads each level's SPEF under its instance, and drops every
+       coupling capacitor on a node that is a hierarchical pin there. Flat
+       timing saw 1.94 fF on the lane's ``vd_data[14]``, whose lane part
+       alone is 5.31 fF. Release 1.0's flat timing and flat clock check
+       read the files that way, so their figures on nets across the lane
+       edge are optimistic for setup.
+     - serious
+     - ``tests/flat/spef_ground.py`` writes copies with every coupling
+       capacitor grounded on its own net's node, as the timer counts it
+       without crosstalk analysis; flat timing, the view comparison and the
+       flat clock check read them (5.54 fF on that net).
+     - ``spef_ground`` self-test in CI; ``runs/make_signoff_4.rst``
+     - fixed; flat timing +15.5 ps of setup and the map link +84.2 ps at
+       SS on the recorded run (+12.1 and +89.6 ps in release 1.0)
+   * - R-20
+     - ``write_timing_model`` takes each output's transition table off the
+       driving cell, before the lane's wire to the pin. At the lane's
+       ``vd_data[14]`` at SS the table gave 36.1 ps at the output's own
+       load where the pin sees 38.84 ps.
+     - minor
+     - The max view's transition table gives, at the output's own load,
+       the slew measured at the output. The min view keeps the cell's
+       faster slew.
+     - ``runs/view_compare_2.rst``
+     - fixed in the views
+   * - R-21
+     - Release 1.0's view comparison ran its view sessions in sta, where
+       sign-off's mean arrival counts the lanes' clock pins, while sign-off
+       itself, in openroad, leaves blocks out. The 1,388 stream inputs that
+       failed hold at SS by 2.4 to 10.2 ps rested on those two references,
+       14.0 ps apart.
+     - moderate
+     - Both styles now take sign-off's reference, which leaves the lanes
+       out, and the comparison fails where the two reference registers
+       differ.
+     - ``view_compare`` self-test (reference case)
+     - fixed
+   * - R-22
+     - The lane's views were written with a 25 ps edge at the lane's clock
+       pin, where the top's H-tree gives 12.9 ps at FF and 21.5 ps at SS;
+       the lane's first clock buffer then ran about 4 ps slow in the view.
+     - moderate
+     - The views hold for a clock edge from 10 to 25 ps: the arcs and
+       checks that a fast tree makes worse are measured at 10 ps, the rest
+       at 25 ps, which the clock pin carries as its ``max_transition``. The
+       10 ps floor is an assumption that only the comparison on each build
+       checks.
+     - ``runs/view_compare_2.rst``
+     - fixed in the views
+   * - R-23
+     - The views give no ``max_capacitance`` on an output, since
+       ``write_timing_model`` writes none, so the top could load a lane
+       output past its driving cell's limit without a check at the top.
+     - minor
+     - None. The top's loads on the lane outputs are short nets to port
+       buffers and spine cells.
+     - none
+     - open
 
 Open at release 1.0
 -------------------
@@ -467,3 +546,17 @@ Release 1.0 passes every check, and these weaknesses remain:
   stopped on.
 - The SRAM has a typical timing view only, so every path through an SRAM pin
   is timed on that view with a 10% derate.
+
+Open towards release 1.1
+------------------------
+
+The recorded run of the new views (``make_signoff_4``) passes every check and
+both view comparisons. These remain:
+
+- The clean release run of the new views, and ``make handoff`` from it, have
+  not been made; R-16 closes with them.
+- R-22's 10 ps floor and R-23's missing ``max_capacitance`` stand as listed.
+- The top's routed setup before its ECO was -17.5 ps on the new views, where
+  release 1.0's top was at +6.3 ps; 36 flavour swaps took it to +13.2 ps in
+  sign-off.
+

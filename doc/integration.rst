@@ -272,9 +272,10 @@ planned 70 ps, which gives 330 + 70 = 400 ps and 375 + 70 = 445 ps. The
 ``map_active`` budget of 500 ps leaves the lane 308 ps for the first stage of
 its map lookup, an 8-to-1 selection per bit that takes about 185 ps at SS from
 the pin to the group register (``runs/map_lookup_1.rst``). The rest is room
-for hold delay inside the lane. In the release run the map link had +22.7 ps
-of setup at SS in the top's sign-off, which times the lanes by their views,
-and +89.6 ps in flat timing.
+for hold delay inside the lane. In release 1.0's release run the map link had
++22.7 ps of setup at SS in the top's sign-off, which times the lanes by their
+views, and +89.6 ps in flat timing, which then read the nets across the lane
+edge without their coupling capacitance (review row R-19).
 
 These derivations rest on the planned figures. The only measurement of the
 top's stream path so far is from its first clock tree on scratch lane views
@@ -317,6 +318,8 @@ pin to it, and flat timing checks the same bounds.
 
    * - lane inputs
      - slew bound
+   * - ``core_clk``
+     - 25 ps (the views hold from 10 ps up)
    * - ``map_active``, ``epoch_count``, ``scan_in``, ``scan_en``
      - 250 ps
    * - ``rst_n``
@@ -329,9 +332,52 @@ pin to it, and flat timing checks the same bounds.
      - 100 ps
 
 Without the derates the view at ``map_active[226]`` read 114.7 ps of setup
-where flat timing needs 166.8 ps (run ``arf_lane_views_1``). The clock-to-output
-arcs stay nominal, since the top derates every cell delay, the lane's arcs
-among them.
+where flat timing needs 166.8 ps (run ``arf_lane_views_1``).
+
+``write_timing_model`` holds one clock-to-output table per output, built
+from the latest nominal arrival, and one table cannot serve both checks at
+an output. Each corner therefore has two views (``flow/scripts/view_tables.tcl``):
+
+* the max view, for late analysis, whose clock-to-output tables follow the
+  latest derated arrival with the lane's clock pin at 25 ps;
+* the min view, for early analysis, whose tables follow the earliest derated
+  arrival with the clock pin at 10 ps.
+
+Each table is divided by the top's global cell derate, which the top applies
+to the arc again, so that the SRAM's wider derate inside the lane is kept.
+Both views carry the same derated checks. The views are written without the
+SDC's output loads, since ``write_timing_model`` keeps that load in its
+arrival and its table then adds the reader's load on top: 6.7 to 6.9 ps at
+``alarm_valid`` at FF (``runs/view_compare_2.rst``). ``VDD`` and ``VSS`` are
+power and ground pins under a voltage map at the corner's voltage.
+
+The top's flow reads the max view at its slow corner and the min view at its
+fast corner, and its timing ECO reads the other view of each corner too
+(``read_liberty -min`` at slow, ``-max`` at fast). Sign-off reads one view a
+corner, so ``signoff/arf_top.toml`` adds two corners under the kit's names
+for the other RC, ``SS_rcmin`` and ``FF_rcmax`` (the kit has one set of RC
+rules, so these are the SS and FF corners again). Each check then meets a
+pessimistic view at each library corner:
+
+=============  ===============  ==============================
+corner         lane view        check that the view is for
+=============  ===============  ==============================
+``SS``         slow, max        setup at SS
+``SS_rcmin``   slow, min        hold at SS
+``FF``         fast, min        hold at FF
+``FF_rcmax``   fast, max        setup at FF
+``TT``         typical, max     power
+=============  ===============  ==============================
+
+Sign-off's ``SS`` corner also times hold on the max view and its ``FF`` corner
+setup on the min view. Those two checks are optimistic at the lane outputs,
+and the same checks on the other view of the corner are the ones that count.
+``make view-compare`` compares each corner's pair with flat timing at every
+lane pin and at every port of the top, and fails on any pin whose view slack
+exceeds the flat one by more than 2 ps. On the recorded run
+``make_signoff_4`` both comparisons passed in func and shift at SS and FF; the
+views were at most 1.8 ps optimistic for hold (the top's outputs at FF) and
+pessimistic for setup at every pin (``runs/view_compare_2.rst``).
 
 Power
 -----
@@ -487,10 +533,15 @@ again under its own.
   In shift mode one 100 MHz scan clock drives both pins, in phase.
 * ``test_mode`` and ``scan_en`` are held low in functional operation. Timing
   was signed off with both at 0 in func mode and both at 1 in shift mode.
-* The lane's timing views are used as delivered, one corner each. They carry
-  the lane's port budgets as derated checks and their slew bounds as
-  ``max_transition``, so a lane pin driven past its bound is outside what the
-  lane was signed off for.
+* The timing views are used as delivered: at each corner the max view for
+  late analysis and the min view for early analysis (``read_liberty -max``
+  and ``-min``). A tool that reads one view a corner reads the max view for
+  setup and the min view for hold, in two runs or two corners. The views
+  carry each level's port budgets as derated checks and its slew bounds as
+  ``max_transition``, so a pin driven past its bound is outside what the
+  level was signed off for. They hold for a clock edge between 10 and 25 ps
+  at each clock pin (``core_clk`` and ``hclk`` of the top, ``core_clk`` of
+  the lane).
 
 The block contains no pad, no level shifter and no power switch. Its supplies
 are VDD and VSS at 0.7 V nominal.
@@ -510,8 +561,7 @@ view                   ``arf_lane``                         ``arf_top``
 =====================  ===================================  ===================================
 GDS                    routed lane                          routed top, lanes merged
 LEF                    abstract                             abstract
-Liberty                SS, TT and FF                        SS and FF, with the lane's view of
-                                                            the same corner
+Liberty                SS, TT and FF, max and min           SS and FF, max and min
 netlist, simulation    without physical-only cells          without physical-only cells
 netlist, LVS           with supplies and every cell         with supplies and every cell
 SPEF                   SS, TT and FF                        SS, TT and FF
@@ -521,6 +571,14 @@ SDC                    ``func`` and ``shift``               ``func`` and ``shift
 A manifest beside the views gives the size and checksum of every file, the
 verdict of each level's sign-off run, and notes any GDS that its sign-off run
 did not read. The views come from the latest routed databases and their sign-off runs.
+
+The top's Liberty views are written by ``make signoff`` (step ``top-views``,
+``flow/scripts/top_views.tcl``) on sign-off's copy of the routed top and its
+extraction, with each lane timed by its own max and min views, and the same
+step's comparison with flat timing of both levels' netlists (step
+``view-compare-top``) judges them. Their inputs carry the slew bounds
+``rx*`` 50 ps, ``ahb_*`` 100 ps, ``core_rst_n`` 200 ps, ``scan_*`` and
+``test_mode`` 250 ps.
 
 The lane's LEF and Liberty are the views that the top was built on. In the
 release run the top was placed, routed and signed off on the lane views

@@ -74,3 +74,12 @@ make_signoff_2d_flat,both,flat,make_signoff_2d_lane and make_signoff_2d_top,12.1
 make_signoff_3_lane,arf_lane,signoff,affe1c4 from an empty build with --release,11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS with the lock and record checks passing; databases, netlist and views byte-identical to make_signoff_2d_lane"
 make_signoff_3_top,arf_top,signoff,affe1c4 from synthesis on the views of make_signoff_3_lane with --release,12.1,0.0,8.7,,0,2905.0,"SIGNOFF PASS with the lock and record checks passing; databases and netlist byte-identical to make_signoff_2d_top; check-top-routed and scan-top (19 of 19) pass; release 1.0"
 make_signoff_3_flat,both,flat,make_signoff_3_lane and make_signoff_3_top,12.1,0.0,7.0,,,,"0 misses in func and shift at SS and FF, line for line as make_signoff_2d_flat; map link +89.6 ps at SS"
+view_compare_2_release_worked,both,views,"release build of affe1c4, release views, 8 lane pins at FF (session vc_test)",,,,,,,"u_lane0/alarm_valid hold 20.7 ps optimistic: latest path 11.4 ps, the SDC's output load counted twice 6.4 ps, 25 ps clock edge at the lane pin 3.8 ps"
+view_compare_2_release_signoff,arf_top,signoff,"release build's top with the max and min lane views of 6d3409c, --only timing at five corners (t_newviews)",12.1,0.0,8.7,,,,"every timing check passed; hold +37.2 ps at SS_rcmin on a path from u_lane3"
+view_compare_2_release_lane40,arf_lane,views,"release build of affe1c4, lane views of e8fab50, 40 lane pins in func at SS and FF (vc_q3)",,,,,,,"within +1.6 ps for hold and -1.3 ps for setup; the trial with zero output capacitance had read 23.9 ps optimistic for setup at SS (vc_q)"
+view_compare_2_release_top16,arf_top,views,"release build of affe1c4, top views of 97f67eb, 16 ports in func at SS and FF (vc_t5)",,,,,,,"within +1.6 ps for hold and -0.9 ps for setup"
+make_signoff_4_lane,arf_lane,signoff,"e8fab50 in the work tree on make_signoff_3's lane databases, views rewritten",11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS; every figure equal to make_signoff_3_lane; six views, max and min per corner"
+make_signoff_4_top,arf_top,signoff,e8fab50 from synthesis on the views of make_signoff_4_lane with --record,13.2,0.0,8.7,,0,2905.5,"SIGNOFF PASS at five corners (SS_rcmin and FF_rcmax added); routed -17.5 ps, ECO 36 swaps; figures recorded in runs/signoff.csv"
+make_signoff_4_flat,both,flat,make_signoff_4_lane and make_signoff_4_top,15.5,0.0,7.0,,,,"0 misses in func and shift at SS and FF on SPEF copies with grounded coupling; map link +84.2 ps at SS"
+make_signoff_4_views,both,views,make_signoff_4 (views of e8fab50; top views and comparison of 97f67eb),,,,,,,"view-compare-lane and view-compare-top PASS at 4008 lane pins and 1680 top ports in func and shift at SS and FF; worst +1.8 ps for hold; 1534 s side by side"
+view_compare_2_before,both,views,"release build of affe1c4 with release 1.0's lane views and hand-off top views (vc_before)",,,,,,,"lane: every constrained output optimistic for hold, up to 38.1 ps at SS and 21.6 ps at FF; inputs pessimistic; top: failed checks at nearly every port, up to 52.6 ps"

@@ -15,16 +15,16 @@ arf_lane,timed_endpoints,15718
 arf_lane,wire_length_um,195075
 arf_top,bench_lane_mpps,600.02
 arf_top,bench_verdict_latency_cycles,9
-arf_top,cell_area_um2,2904.96
+arf_top,cell_area_um2,2905.52
 arf_top,core_area_um2,65902.5
 arf_top,die_area_um2,66402.7
 arf_top,excepted_endpoints,629
 arf_top,exceptions,13
-arf_top,hold_slack_ns,0.008685
+arf_top,hold_slack_ns,0.008657
 arf_top,max_delays_ns,2.8333
 arf_top,period_ns,0.8333
-arf_top,power_mw,171.985
-arf_top,setup_slack_ns,0.012109
+arf_top,power_mw,171.998
+arf_top,setup_slack_ns,0.01322
 arf_top,synth_cells,16033
 arf_top,timed_endpoints,17681
-arf_top,wire_length_um,258123
+arf_top,wire_length_um,258547

@@ -43,7 +43,8 @@ set_clock_latency -source 0 [all_clocks]
 # the clock pin's max_transition of 25 ps: the checks and arcs that a slow tree makes pessimistic (hold at
 # inputs, setup at outputs) are measured at the bound, and those that a fast tree does (setup at inputs, hold
 # at outputs) at the floor. The model itself is written at the bound. The top's H-tree leaf presents 12.9 ps
-# at FF and 21.5 ps at SS (runs/view_compare_2.rst); an ideal edge as the floor cost 10 ps of setup at SS.
+# at FF and 21.5 ps at SS (runs/view_compare_2.rst); with an ideal edge as the floor the inputs' setup came out
+# some 15 ps more pessimistic at SS.
 set clock_slew_bound 25
 set clock_slew_floor 10
 set data_inputs [lmap port [get_ports -filter "direction == input" *] {get_full_name $port}]

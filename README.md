@@ -66,17 +66,48 @@ recorded in `runs/`:
 A pin-by-pin comparison of the lane's views with flat timing (`make view-compare`, `runs/view_compare_1.rst`) found
 the views optimistic for hold at every lane output (R-16). Flat timing, which times the assembled design, passes hold.
 
+### Release 1.1, in progress
+
+Release 1.1 replaces the timing views of both levels (R-16; `runs/view_compare_2.rst`). Release 1.0 stays the
+signed-off state, buildable from commit affe1c4, until a clean `make signoff SIGNOFF_FLAGS=--release` of the new
+views has passed. What has changed since release 1.0:
+
+- Each corner has a max view, whose clock-to-output tables follow the latest derated paths, and a min view, which
+  follows the earliest (`flow/scripts/view_tables.tcl`). The views are written without the SDC's output loads,
+  which `write_timing_model` counted twice (R-18), carry the slew after the level's own wire (R-20), hold for a
+  clock edge from 10 ps to the clock pin's bound (R-22), and declare `VDD` and `VSS` as power pins.
+- The top's flow reads the lane's slow max and fast min views, and its timing ECO the other two. Sign-off adds the
+  corners `SS_rcmin` (slow min view) and `FF_rcmax` (fast max view), so that each check meets a pessimistic view
+  at each library corner.
+- The top's views (SS and FF, max and min) are written by `make signoff` (step `top-views`) from sign-off's routed
+  top with the lanes' views, and `make handoff` carries both levels' pairs.
+- `make signoff` compares both levels' views with flat timing at every lane pin and top port, in func and shift at
+  SS and FF (steps `view-compare-lane` and `view-compare-top`), and fails on a pin more than 2 ps optimistic.
+- Flat timing, the view comparison and the flat clock check read SPEF copies with every coupling capacitor
+  grounded, since sta dropped the coupling on nodes of nets across the lane edge (R-19). Release 1.0's flat
+  figures were read without those capacitors.
+
+The recorded run of the new views (`runs/make_signoff_4.rst`, commit e8fab50, a work-tree build on release 1.0's
+lane databases with the top rebuilt from synthesis) ended SIGNOFF PASS at both levels and wrote its figures to
+`runs/signoff.csv`. The lane's figures are release 1.0's. The top: setup +13.2 ps at SS, hold +10.2 ps at FF in
+func and +8.7 ps in shift, hold +36.4 ps at SS on the min views, IR drop 1.09% VDD and 0.82% VSS, hold buffers
+3.56%; insertion 440.3 ps, core-domain skew 86.8 ps at SS and 67.5 ps at FF, taps 2.1 ps apart. Flat timing on
+the SPEF copies: setup +15.5 ps, hold +19.1 ps at SS and +7.0 ps at FF, the map link +84.2 ps. Both view comparisons passed at every lane pin
+and top port, in func and shift at SS and FF (worst +1.8 ps for hold at the top's outputs at FF, against 52.6 ps
+optimistic for release 1.0's hand-off views; 25.6 minutes added to the run).
+The clean `make signoff SIGNOFF_FLAGS=--release` from an empty `build/`, `make handoff` from it and the release
+of 1.1 are still to come.
+
 ## Known weaknesses
 
 - Core-domain skew is 92.8 ps at SS against the 100 ps limit, and has been within 10 ps of it in every top built.
   Ordering the spine's chains by clock branch did not reduce it in a useful way.
-- The lane's views are optimistic for hold at every constrained lane output, by 16.9 to 24.1 ps at FF and up to
-  40.6 ps at SS (`runs/view_compare_1.rst`, R-16). Each output arc follows the latest path and serves both checks.
-  The top's own hold sign-off (+10.0 ps at FF, on a stream input into lane 0) and the hand-off views carry this, and
-  only flat timing (+7.0 ps at FF) times those paths whole. `make view-compare` fails on them. At SS the stream
-  inputs also fail it on hold by up to 10.2 ps, mostly because the top's reference arrival differs by 14.0 ps
-  between the views and the flat netlist.
-- The lane's views list `VDD` and `VSS` as plain input pins, not power pins.
+- Release 1.0's lane views are optimistic for hold at every constrained lane output (R-16), and its flat timing
+  and flat clock check read nets across the lane edge without their coupling capacitance (R-19). Both are fixed
+  in the work towards release 1.1, which has not had its clean release run yet.
+- The views hold for a clock edge of at least 10 ps at each clock pin, an assumption that only the comparison on
+  each build checks (R-22). The top's H-tree gives the lanes 12.9 ps at FF on the release build.
+- The views declare no `max_capacitance` on their outputs (R-23).
 - The SRAM has a typical timing view only, so every figure on a path through an SRAM pin is an estimate.
 - The DRT-1231 stops in the top's ECO were cured by routing again the nets whose wire is split on a global-route
   grid line over their own pin. The router's loss of the pin was not observed directly, and no control run
@@ -119,13 +150,14 @@ checks.
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
-| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS, its timing ECO (the database that is signed off), and its LEF abstract and Liberty per corner |
+| `make lane-final`, `make lane-eco`, `make lane-views` | the lane to GDS, its timing ECO (the database that is signed off), and its LEF abstract and Liberty, a max and a min view per corner |
 | `make top-final`, `make top-eco` | the top to GDS with the lane as a hardened macro, and its timing ECO (the database that is signed off) |
 | `make top-merge`, `make top-refinish` | the top's GDS merge again, or its finishing steps and merge, after a lane route |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own scripts, with each step's verdict and wall time in `build/signoff/status` |
 | `make checks` | floorplan, clock-tree and routed-layout targets of both levels |
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
-| `make view-compare` | the lane's views against flat timing, pin by pin, on sign-off's netlists and extraction (not part of `make signoff`) |
+| `make top-views` | the top's Liberty, a max and a min view for SS and FF, from sign-off's routed top with the lanes' views |
+| `make view-compare` | each level's views against flat timing, pin by pin, on sign-off's netlists and extraction (`VIEW_LEVELS=lane` or `top`; part of `make signoff`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
 
 `build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and
