@@ -231,3 +231,13 @@ two comparisons ran side by side after flat timing and added 1,534 s.
 ``runs/view_compare_2.rst`` has the causes and the comparison before the
 change.
 
+Hand-off
+--------
+
+``make handoff`` ran from this build afterwards, at commit 490e0da (which
+differs from the build's scripts by the records and one comment). It wrote
+both levels' views into ``build/handoff``: the lane's max and min Liberty for
+SS, TT and FF, the top's for SS and FF (with ``pg_pin`` supplies), LEF, GDS,
+netlists, SPEF and SDC, and the manifest names both sign-off runs PASS. It is
+not the release hand-off, which comes from the release run.
+
