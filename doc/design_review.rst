@@ -443,9 +443,11 @@ that covers it and whether the fault is still open.
        flat timing at every pin (steps ``view-compare-lane`` and
        ``view-compare-top``).
      - ``make view-compare``; ``runs/view_compare_2.rst``;
-       ``runs/make_signoff_4.rst``
-     - fixed: both comparisons pass at every pin on the recorded run
-       ``make_signoff_4``; closes with the release 1.1 run
+       ``runs/make_signoff_4.rst``; ``runs/make_signoff_5.rst``
+     - closed by the release 1.1 run ``make_signoff_5`` (commit f9adb55,
+       from an empty ``build/``): SIGNOFF PASS at both levels, and both
+       comparisons pass at every lane pin and top port in func and shift
+       at SS and FF, worst +1.8 ps for hold
    * - R-17
      - Built from synthesis on the first recorded clean run's lane views,
        the top reads -123.6 ps at global route and -141.7 ps routed, on
@@ -526,10 +528,13 @@ that covers it and whether the fault is still open.
        ``write_timing_model`` writes none, so the top could load a lane
        output past its driving cell's limit without a check at the top.
      - minor
-     - None. The top's loads on the lane outputs are short nets to port
-       buffers and spine cells.
-     - none
-     - open
+     - None in the views. The top's loads on the lane outputs are short
+       nets to port buffers and spine cells.
+     - a one-off sta session on both levels' netlists and SPEF at SS and
+       FF (``runs/make_signoff_5.rst``)
+     - open; on the release 1.1 build no driver of the assembled design,
+       lane outputs with the top's load included, exceeds its
+       ``max_capacitance`` (least margin 7.66 fF at FF, inside a lane)
 
 Open at release 1.0
 -------------------
@@ -547,16 +552,22 @@ Release 1.0 passes every check, and these weaknesses remain:
 - The SRAM has a typical timing view only, so every path through an SRAM pin
   is timed on that view with a 10% derate.
 
-Open towards release 1.1
-------------------------
+Open at release 1.1
+-------------------
 
-The recorded run of the new views (``make_signoff_4``) passes every check and
-both view comparisons. These remain:
+Release 1.1 (commit f9adb55, release run ``make_signoff_5``) passes every
+check and both view comparisons, and closes R-16. These remain:
 
-- The clean release run of the new views, and ``make handoff`` from it, have
-  not been made; R-16 closes with them.
-- R-22's 10 ps floor and R-23's missing ``max_capacitance`` stand as listed.
+- R-22's 10 ps clock floor is an assumption that only the comparison on each
+  build checks, and R-23's missing ``max_capacitance`` stands; on the release
+  build no lane output driver exceeds its limit.
+- The comparison in ``make signoff`` covers SS and FF. The lane's typical
+  pair passed one comparison at TT on the release build's inputs, outside
+  ``make signoff``; the top has no typical view, and sign-off's TT corner
+  times hold on the lane's typical max view.
 - The top's routed setup before its ECO was -17.5 ps on the new views, where
   release 1.0's top was at +6.3 ps; 36 flavour swaps took it to +13.2 ps in
   sign-off.
-
+- Core-domain skew is 86.8 ps at SS against the 100 ps limit.
+- The causes of the DRT-1231 and RSZ-2008 stops and the SRAM's typical-only
+  view stand as at release 1.0.

@@ -8,10 +8,12 @@ column that holds the AHB-Lite slave, the epoch timer and the mitigation map.
 The chip sees the ports given in the interface specification, a 1.2 GHz core
 clock, a 500 MHz fabric clock and a power grid that ends in M9 straps.
 
-Release 1.0 (commit affe1c4) is signed off at both levels. Sizes below come
+Release 1.1 (commit f9adb55) is signed off at both levels. Sizes below come
 from the frozen floorplan, and measured figures come from the release run
-``make_signoff_3``, a ``make signoff`` from an empty build on that commit,
-unless another run is named.
+``make_signoff_5``, a ``make signoff`` from an empty build on that commit,
+unless another run is named. Release 1.0 (commit affe1c4, release run
+``make_signoff_3``) had the same lane and the same floorplan, and older
+timing views (review row R-16).
 
 Outline and pins
 ----------------
@@ -171,11 +173,11 @@ tap to any register or SRAM, which leaves 40 ps.
      - run
    * - pin to each tap
      - 250 ps
-     - 168.7 to 169.3 ps, routed
+     - 167.8 to 169.9 ps, routed
      - ``make check-top-routed``
    * - spine register mean against its target
      - within 10 ps
-     - 378.5 ps against 388.0 ps, placement parasitics
+     - 378.7 ps against 388.0 ps, placement parasitics
      - the top's clock tree stage
    * - tap to the latest register
      - 300 ps
@@ -183,15 +185,15 @@ tap to any register or SRAM, which leaves 40 ps.
      - ``make check-lane-routed``
    * - pin to the latest register
      - 590 ps
-     - 440.7 ps, routed, both levels
+     - 440.3 ps, routed, both levels
      - ``make check-top-routed``
    * - spread of the four taps
      - 15 ps
-     - 0.5 ps at SS, 0.3 ps at FF
+     - 2.1 ps at SS, 1.9 ps at FF
      - ``make check-top-routed``
    * - skew across the core domain
      - 100 ps
-     - 92.8 ps at SS, 71.1 ps at FF
+     - 86.8 ps at SS, 67.5 ps at FF
      - ``make check-top-routed``
    * - spread in one lane, SRAM pins included
      - 65 ps
@@ -275,7 +277,8 @@ the pin to the group register (``runs/map_lookup_1.rst``). The rest is room
 for hold delay inside the lane. In release 1.0's release run the map link had
 +22.7 ps of setup at SS in the top's sign-off, which times the lanes by their
 views, and +89.6 ps in flat timing, which then read the nets across the lane
-edge without their coupling capacitance (review row R-19).
+edge without their coupling capacitance (review row R-19). In release 1.1's
+release run it had +84.2 ps in flat timing, read with that capacitance.
 
 These derivations rest on the planned figures. The only measurement of the
 top's stream path so far is from its first clock tree on scratch lane views
@@ -374,10 +377,15 @@ setup on the min view. Those two checks are optimistic at the lane outputs,
 and the same checks on the other view of the corner are the ones that count.
 ``make view-compare`` compares each corner's pair with flat timing at every
 lane pin and at every port of the top, and fails on any pin whose view slack
-exceeds the flat one by more than 2 ps. On the recorded run
-``make_signoff_4`` both comparisons passed in func and shift at SS and FF; the
-views were at most 1.8 ps optimistic for hold (the top's outputs at FF) and
-pessimistic for setup at every pin (``runs/view_compare_2.rst``).
+exceeds the flat one by more than 2 ps. On the release run of
+release 1.1, ``make_signoff_5``, both comparisons passed in func and shift at SS
+and FF, as on the recorded run ``make_signoff_4``; the views were at most 1.8 ps
+optimistic for hold (the top's outputs at FF) and pessimistic for setup at
+every pin (``runs/make_signoff_5.rst``, ``runs/view_compare_2.rst``). The
+lane's typical pair passed the same comparison at TT once, outside
+``make signoff``, on that build's inputs. The views carry no
+``max_capacitance`` on their outputs (review row R-23); on that build no
+lane output driver exceeded its limit with the top's load.
 
 Power
 -----
@@ -420,9 +428,9 @@ the path from a feed point to a cell, so the limit is shared out.
 =====================================  =====  ==================  ==================
 path                                   share  VDD                 VSS
 =====================================  =====  ==================  ==================
-feed points to lane pins and spine     2%     1.09% (7.62 mV)     1.16% (8.11 mV)
+feed points to lane pins and spine     2%     1.09% (7.62 mV)     0.82% (5.77 mV)
 lane pins to cells and SRAMs           1%     0.62% (4.32 mV)     0.54% (3.75 mV)
-sum                                    3%     1.71%               1.70%
+sum                                    3%     1.71%               1.36%
 =====================================  =====  ==================  ==================
 
 The top's analysis counts each lane at the 42.16 mW of the lane's own

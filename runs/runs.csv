@@ -83,3 +83,7 @@ make_signoff_4_top,arf_top,signoff,e8fab50 from synthesis on the views of make_s
 make_signoff_4_flat,both,flat,make_signoff_4_lane and make_signoff_4_top,15.5,0.0,7.0,,,,"0 misses in func and shift at SS and FF on SPEF copies with grounded coupling; map link +84.2 ps at SS"
 make_signoff_4_views,both,views,make_signoff_4 (views of e8fab50; top views and comparison of 97f67eb),,,,,,,"view-compare-lane and view-compare-top PASS at 4008 lane pins and 1680 top ports in func and shift at SS and FF; worst +1.8 ps for hold; 1534 s side by side"
 view_compare_2_before,both,views,"release build of affe1c4 with release 1.0's lane views and hand-off top views (vc_before)",,,,,,,"lane: every constrained output optimistic for hold, up to 38.1 ps at SS and 21.6 ps at FF; inputs pessimistic; top: failed checks at nearly every port, up to 52.6 ps"
+make_signoff_5_lane,arf_lane,signoff,f9adb55 from an empty build with --release,11.6,0.0,5.3,,0,4149.7,"SIGNOFF PASS with the lock and record checks passing; databases and netlist byte-identical to make_signoff_3_lane, six views byte-identical to make_signoff_4_lane"
+make_signoff_5_top,arf_top,signoff,f9adb55 from synthesis on the views of make_signoff_5_lane with --release,13.2,0.0,8.7,,0,2905.5,"SIGNOFF PASS at five corners with the lock and record checks passing; databases and netlist byte-identical to make_signoff_4_top; check-top-routed and scan-top (19 of 19) pass; release 1.1"
+make_signoff_5_flat,both,flat,make_signoff_5_lane and make_signoff_5_top,15.5,0.0,7.0,,,,"0 misses in func and shift at SS and FF on SPEF copies with grounded coupling; map link +84.2 ps at SS"
+make_signoff_5_views,both,views,make_signoff_5 (f9adb55),,,,,,,"view-compare-lane and view-compare-top PASS at 4008 lane pins and 1680 top ports in func and shift at SS and FF; worst +1.8 ps for hold; 1525 s side by side; lane typical pair PASS at TT in a one-off comparison"

@@ -7,22 +7,24 @@ per packet. It is built in ASAP7 at 1.2 GHz as a top level (`arf_top`) holding f
 partition (`arf_lane`, six 256x64 SRAMs each) around a spine with an AHB-Lite slave, an epoch timer and a 512-entry
 mitigation map.
 
-Release 1.0 is commit affe1c4. The design is signed off: `make signoff SIGNOFF_FLAGS=--release` from an empty
-`build/` on that commit ended SIGNOFF PASS at `arf_lane` and `arf_top`, and every one of the project's own scripts
-passed (`runs/make_signoff_3.rst`). The hand-off views were written from that build with `make handoff`.
+Release 1.1 is commit f9adb55. The design is signed off: `make signoff SIGNOFF_FLAGS=--release` from an empty
+`build/` on that commit ended SIGNOFF PASS at `arf_lane` and `arf_top`, and every one of the project's own steps
+passed, the comparison of both levels' timing views with flat timing included (`runs/make_signoff_5.rst`). The
+hand-off was written from that build with `make handoff`. Release 1.0 is commit affe1c4 (`runs/make_signoff_3.rst`)
+and stays buildable from it; release 1.1 replaces its timing views, which were optimistic for hold (R-16).
 
 <img src="runs/arf_top_route.png" alt="Routed top level" width="360">
 
-*The routed top (258.336 x 257.04 um) of `make_signoff_3`: the flow's own routing picture, scaled by
+*The routed top (258.336 x 257.04 um) of `make_signoff_5`: the flow's own routing picture, scaled by
 `make top-route-picture`. The four lanes are the pink blocks, and the spine, the channel and the edge strips carry the
-top's cells and wires. The top's timing ECO swapped six cells to a faster flavour and changed no wire.*
+top's cells and wires. The top's timing ECO swapped 36 cells to a faster flavour and changed no wire.*
 
 ## Targets and results
 
-Every figure comes from the release run `make_signoff_3` on commit affe1c4: the lane's and the top's `signoff run`,
-the routed checks (`make checks`), the scan flushes and flat timing on both levels' sign-off netlists and extraction.
-The recorded run before it (`make_signoff_2`, commit 2e2e7ae) gave the same figures. The SRAM has a typical timing
-view only, so every timing figure that involves it rests on that view with a 10% derate.
+Every figure comes from the release run `make_signoff_5` on commit f9adb55: the lane's and the top's `signoff run`,
+the routed checks (`make checks`), the scan flushes, flat timing on both levels' sign-off netlists and extraction, and
+the view comparison. The recorded run before it (`make_signoff_4`) gave the same figures. The SRAM has a typical
+timing view only, so every timing figure that involves it rests on that view with a 10% derate.
 
 | target | limit | measured |
 |---|---|---|
@@ -30,47 +32,51 @@ view only, so every timing figure that involves it rests on that view with a 10%
 | latency, last beat to verdict | at most 11 cycles | 9 cycles |
 | lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | +11.6 ps, on a map pin |
 | lane hold at SS and FF | 0 ps | +5.3 ps at FF |
-| top setup at SS (lanes as timing views) | 0 ps | +12.1 ps, on the bridge's read path |
-| top hold, func and shift | 0 ps | +10.0 ps at FF in func, +8.7 ps in shift |
-| flat setup at SS, both levels | 0 ps | +12.1 ps in func; the map link +89.6 ps |
+| top setup at SS (lanes as timing views) | 0 ps | +13.2 ps |
+| top hold, func and shift | 0 ps | +10.2 ps at FF in func, +8.7 ps in shift; +36.4 ps at SS on the min views |
+| flat setup at SS, both levels | 0 ps | +15.5 ps in func; the map link +84.2 ps |
 | flat hold, both levels | 0 ps | +19.1 ps at SS, +7.0 ps at FF, in func and shift |
 | lane cells | about 26,000 (limit 52,000) | 29,519 in synthesis |
 | top's own cells | about 14,000 (limit 28,000) | 16,033 in synthesis |
 | lane starting utilisation | 54% | 54.7% |
 | channel between partitions | at most 12 um | 11.88 um |
 | SLVT share | at most 28% of cells | lane 0.62%, top 0% |
-| hold buffers | under 10% of cell area | lane 6.04%, top 3.59% |
-| tap arrivals | within 15 ps | 0.5 ps at SS, 0.3 ps at FF |
-| insertion delay | at most 590 ps | 440.7 ps at SS; 263.1 ps inside the lane |
-| core-domain skew | at most 100 ps | 92.8 ps at SS, 71.1 ps at FF, SRAM pins included; lane alone 48.8 ps |
-| H-tree layers | M6 and M7 only | M6 40.6 um, M7 253.8 um, drops to the pins only |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.62% VDD, 0.54% VSS; top 1.09% VDD, 1.16% VSS |
+| hold buffers | under 10% of cell area | lane 6.04%, top 3.56% |
+| tap arrivals | within 15 ps | 2.1 ps at SS, 1.9 ps at FF |
+| insertion delay | at most 590 ps | 440.3 ps at SS; 263.1 ps inside the lane |
+| core-domain skew | at most 100 ps | 86.8 ps at SS, 67.5 ps at FF, SRAM pins included; lane alone 48.8 ps |
+| H-tree layers | M6 and M7 only | M6 41.9 um, M7 254.4 um, drops to the pins only |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.62% VDD, 0.54% VSS; top 1.09% VDD, 0.82% VSS |
 | detailed route markers | none | lane 0, top 0 |
 | DRC and LVS | clean | lane and top pass |
 | mutants | 85% of 30 and 70% of 20 | lane 93% and 80%, top 90% and 85% |
 | coverage | 90% lines and branches | lane 98.8% and 97.9%, top 99.5% and 98.6% |
 | scan chains | 4 per lane, 3 in the spine | 19 of 19 chains flushed on the routed netlists |
+| timing views against flat timing | none optimistic by more than 2 ps | every lane pin and top port in func and shift at SS and FF; worst +1.8 ps for hold |
 
 ## Status
 
-Release 1.0 is signed off at both levels from a clean checkout, and `signoff/pending` is empty. The way there is
+Release 1.1 is signed off at both levels from a clean checkout, and `signoff/pending` is empty. The way there is
 recorded in `runs/`:
 
 - The first clean run (`runs/make_signoff_1.rst`) found that the committed flow did not rebuild the databases that
   had passed in a work tree. Its faults were fixed (review rows R-11 to R-13), and the map lookup took two stages
   (R-14, `runs/map_lookup_1.rst`).
 - The recorded run (`runs/make_signoff_2.rst`) passed in its fourth attempt, after fixes to the lane's ECO (R-15),
-  the top's global route (R-17) and the top's finishing target. Its figures are in `runs/signoff.csv`.
-- The release run (`runs/make_signoff_3.rst`) repeated those figures from another empty `build/`.
+  the top's global route (R-17) and the top's finishing target.
+- Release 1.0's release run (`runs/make_signoff_3.rst`, commit affe1c4) repeated those figures from another empty
+  `build/`.
+- A pin-by-pin comparison of the lane's views with flat timing (`runs/view_compare_1.rst`) then found release 1.0's
+  views optimistic for hold at every lane output (R-16), and its hand-off views of the top at nearly every port
+  (`runs/view_compare_2.rst`). Release 1.0's flat timing passed hold on the assembled design.
+- The recorded run of the new views (`runs/make_signoff_4.rst`, a work-tree build) wrote the figures in
+  `runs/signoff.csv`, and the release run of 1.1 (`runs/make_signoff_5.rst`, commit f9adb55) repeated them from an
+  empty `build/`, byte for byte in every database.
 
-A pin-by-pin comparison of the lane's views with flat timing (`make view-compare`, `runs/view_compare_1.rst`) found
-the views optimistic for hold at every lane output (R-16). Flat timing, which times the assembled design, passes hold.
+### What changed in release 1.1
 
-### Release 1.1, in progress
-
-Release 1.1 replaces the timing views of both levels (R-16; `runs/view_compare_2.rst`). Release 1.0 stays the
-signed-off state, buildable from commit affe1c4, until a clean `make signoff SIGNOFF_FLAGS=--release` of the new
-views has passed. What has changed since release 1.0:
+Release 1.1 replaces the timing views of both levels (R-16). No RTL, SDC, port budget, floorplan or lane flow
+input changed: the lane's databases are byte for byte release 1.0's, and only the top was rebuilt, on the new views.
 
 - Each corner has a max view, whose clock-to-output tables follow the latest derated paths, and a min view, which
   follows the earliest (`flow/scripts/view_tables.tcl`). The views are written without the SDC's output loads,
@@ -78,36 +84,34 @@ views has passed. What has changed since release 1.0:
   clock edge from 10 ps to the clock pin's bound (R-22), and declare `VDD` and `VSS` as power pins.
 - The top's flow reads the lane's slow max and fast min views, and its timing ECO the other two. Sign-off adds the
   corners `SS_rcmin` (slow min view) and `FF_rcmax` (fast max view), so that each check meets a pessimistic view
-  at each library corner.
+  at each library corner (`doc/integration.rst`).
 - The top's views (SS and FF, max and min) are written by `make signoff` (step `top-views`) from sign-off's routed
   top with the lanes' views, and `make handoff` carries both levels' pairs.
 - `make signoff` compares both levels' views with flat timing at every lane pin and top port, in func and shift at
-  SS and FF (steps `view-compare-lane` and `view-compare-top`), and fails on a pin more than 2 ps optimistic.
+  SS and FF (steps `view-compare-lane` and `view-compare-top`), and fails on a pin more than 2 ps optimistic. In
+  the release run it passed everywhere, worst +1.8 ps for hold at the top's outputs at FF, where release 1.0's
+  hand-off views were up to 52.6 ps optimistic; the run took 12,877 s, 847 s more than release 1.0's.
 - Flat timing, the view comparison and the flat clock check read SPEF copies with every coupling capacitor
   grounded, since sta dropped the coupling on nodes of nets across the lane edge (R-19). Release 1.0's flat
   figures were read without those capacitors.
-
-The recorded run of the new views (`runs/make_signoff_4.rst`, commit e8fab50, a work-tree build on release 1.0's
-lane databases with the top rebuilt from synthesis) ended SIGNOFF PASS at both levels and wrote its figures to
-`runs/signoff.csv`. The lane's figures are release 1.0's. The top: setup +13.2 ps at SS, hold +10.2 ps at FF in
-func and +8.7 ps in shift, hold +36.4 ps at SS on the min views, IR drop 1.09% VDD and 0.82% VSS, hold buffers
-3.56%; insertion 440.3 ps, core-domain skew 86.8 ps at SS and 67.5 ps at FF, taps 2.1 ps apart. Flat timing on
-the SPEF copies: setup +15.5 ps, hold +19.1 ps at SS and +7.0 ps at FF, the map link +84.2 ps. Both view comparisons passed at every lane pin
-and top port, in func and shift at SS and FF (worst +1.8 ps for hold at the top's outputs at FF, against 52.6 ps
-optimistic for release 1.0's hand-off views; 25.6 minutes added to the run).
-The clean `make signoff SIGNOFF_FLAGS=--release` from an empty `build/`, `make handoff` from it and the release
-of 1.1 are still to come.
+- The top's figures moved with its rebuild: setup +13.2 ps (+12.1), hold +10.2 ps at FF in func (+10.0), skew
+  86.8 ps at SS (92.8), taps 2.1 ps apart (0.5), VSS drop 0.82% (1.16%). The routed top needed 36 flavour swaps in
+  its ECO (release 1.0: six). Flat setup is +15.5 ps and the map link +84.2 ps (+12.1 and +89.6 ps in release 1.0,
+  read without the coupling of R-19).
 
 ## Known weaknesses
 
-- Core-domain skew is 92.8 ps at SS against the 100 ps limit, and has been within 10 ps of it in every top built.
-  Ordering the spine's chains by clock branch did not reduce it in a useful way.
-- Release 1.0's lane views are optimistic for hold at every constrained lane output (R-16), and its flat timing
-  and flat clock check read nets across the lane edge without their coupling capacitance (R-19). Both are fixed
-  in the work towards release 1.1, which has not had its clean release run yet.
+- Core-domain skew is 86.8 ps at SS against the 100 ps limit (92.8 ps in release 1.0). Ordering the spine's chains
+  by clock branch did not reduce it in a useful way.
 - The views hold for a clock edge of at least 10 ps at each clock pin, an assumption that only the comparison on
-  each build checks (R-22). The top's H-tree gives the lanes 12.9 ps at FF on the release build.
-- The views declare no `max_capacitance` on their outputs (R-23).
+  each build checks (R-22). The top's H-tree gave the lanes 12.9 ps at FF on release 1.0's build.
+- The views declare no `max_capacitance` on their outputs (R-23). On the release build no driver of the assembled
+  design, lane outputs with the top's load included, exceeds its limit (`runs/make_signoff_5.rst`), but a top that
+  reads only the views cannot check it.
+- `make signoff` compares the views at SS and FF only. The lane's typical pair passed a one-off comparison at TT on
+  the release build's inputs, and the top has no typical view. Sign-off's TT corner times hold on the lane's
+  typical max view, which is not the view for hold.
+- Before its ECO the routed top missed setup by 17.5 ps at SS on the new views, and 36 flavour swaps closed it.
 - The SRAM has a typical timing view only, so every figure on a path through an SRAM pin is an estimate.
 - The DRT-1231 stops in the top's ECO were cured by routing again the nets whose wire is split on a global-route
   grid line over their own pin. The router's loss of the pin was not observed directly, and no control run
