@@ -11,6 +11,8 @@ include flow/top.mk
 include flow/checks.mk
 include flow/signoff_scripts.mk
 include flow/handoff.mk
+include flow/eco1.mk
+include flow/eco1_bench.mk
 
 # FUNCTION
 check-lock:

@@ -364,9 +364,10 @@ and src_heavy, dst_flag and src_count are 0. Such a packet touches no table
 and raises no alarm.
 
 For an inspected packet, let evidence = sig_hit | (port_hit & src_heavy).
-The lane drops when ``map_hit & evidence``, otherwise marks when
-``evidence | dst_flag | (map_hit & port_hit)``, and otherwise forwards. The
-table gives the action for every combination (F forward, M mark, D drop).
+The lane drops when ``map_hit & (evidence | (port_hit & dst_flag))``,
+otherwise marks when ``evidence | dst_flag | (map_hit & port_hit)``, and
+otherwise forwards. The table gives the action for every combination
+(F forward, M mark, D drop).
 
 =======  ========  =========  ========  ========  ========  ========
 sig_hit  port_hit  src_heavy  map 0     map 0     map 1     map 1
@@ -374,7 +375,7 @@ sig_hit  port_hit  src_heavy  map 0     map 0     map 1     map 1
 =======  ========  =========  ========  ========  ========  ========
 0        0         0          F         M         F         M
 0        0         1          F         M         F         M
-0        1         0          F         M         M         M
+0        1         0          F         M         M         D
 0        1         1          M         M         D         D
 1        0         0          M         M         D         D
 1        0         1          M         M         D         D
@@ -385,6 +386,17 @@ sig_hit  port_hit  src_heavy  map 0     map 0     map 1     map 1
 In the table, "map" is map_hit and "flag" is dst_flag. The rows with sig_hit
 set and port_hit clear cannot occur, because a comparator matches only when
 ``src_port`` equals its port, so 24 combinations are reachable.
+
+This is the action table of release 1.2, made on release 1.1's layout by
+functional ECO 1. Release 1.1 (and 1.0) drop only on ``map_hit & evidence``,
+so the one entry with sig_hit 0, port_hit 1, src_heavy 0, map_hit 1 and
+dst_flag 1 is mark there and drop here. When an attack starts from many
+reflectors, each source stays under the source threshold for many packets,
+while the destination's reflector byte share flags it after a few. A
+destination that is already in the map and flagged then has its
+reflector-port packets dropped from the first one. Packets that are not
+inspected, DROP_COUNT (which counts verdicts with action drop), the alarms,
+the registers and the latency are the same in both releases.
 
 Signature comparators
 ---------------------

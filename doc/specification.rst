@@ -108,6 +108,14 @@ The two spare cycles are kept for timing. One can go to a third signature
 stage if placement shows the need. The map lookup's second stage needs
 neither, since ``map_hit`` already waits in the delay line until L+8.
 
+The action is decided at L+8 from registers of the delay line only. In
+release 1.2 a packet whose destination is in the map and flagged is dropped
+when its source port is a reflector port (``port_hit``), even while its source
+count is still under the threshold. Release 1.1 marked that packet. The
+change sits in the two action bits of the verdict register and was made as
+functional ECO 1 on release 1.1's routed lane (the interface specification
+gives both action tables).
+
 Scrubber and post-reset clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,104 @@
+{
+  "top": "arf_top",
+  "files": [
+    "build/eco1/src/rtl/arf_pkg.sv",
+    "build/eco1/src/rtl/arf_ahb_slave.sv",
+    "build/eco1/src/rtl/arf_bridge_core.sv",
+    "build/eco1/src/rtl/arf_bridge_fabric.sv",
+    "build/eco1/src/rtl/arf_clock_gate.sv",
+    "build/eco1/src/rtl/arf_comparator.sv",
+    "build/eco1/src/rtl/arf_dest_table.sv",
+    "build/eco1/src/rtl/arf_epoch_timer.sv",
+    "build/eco1/src/rtl/arf_lane.sv",
+    "build/eco1/src/rtl/arf_lane_regs.sv",
+    "build/eco1/src/rtl/arf_map.sv",
+    "build/eco1/src/rtl/arf_reset_ctrl.sv",
+    "build/eco1/src/rtl/arf_signature.sv",
+    "build/eco1/src/rtl/arf_source_table.sv",
+    "build/eco1/src/rtl/arf_spine.sv",
+    "build/eco1/src/rtl/arf_spine_regs.sv",
+    "build/eco1/src/rtl/arf_sram_256x64.sv",
+    "build/eco1/src/rtl/arf_sync.sv",
+    "build/eco1/src/rtl/arf_table_scrubber.sv",
+    "build/eco1/src/rtl/arf_table_sequencer.sv",
+    "build/eco1/src/rtl/arf_top.sv",
+    "build/eco1/src/rtl/arf_verdict.sv",
+    "build/eco1/src/rtl/arf_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "arf_tb",
+    "files": [
+      "build/eco1/src/tb/arf_tb_pkg.sv",
+      "build/eco1/src/tb/arf_ahb_master.sv",
+      "build/eco1/src/tb/arf_stream_driver.sv",
+      "build/eco1/src/tb/arf_model.sv",
+      "build/eco1/src/tb/arf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case_dir=build/eco1/src/tests/cases",
+      "+test=tables +case_dir=build/eco1/src/tests/cases",
+      "+test=framing +case_dir=build/eco1/src/tests/cases",
+      "+test=signature +case_dir=build/eco1/src/tests/cases",
+      "+test=map +case_dir=build/eco1/src/tests/cases",
+      "+test=flags +case_dir=build/eco1/src/tests/cases",
+      "+test=registers +case_dir=build/eco1/src/tests/cases",
+      "+test=core_reset +case_dir=build/eco1/src/tests/cases",
+      "+test=fabric_reset +case_dir=build/eco1/src/tests/cases",
+      "+test=reset_sweep +seed=1 +case_dir=build/eco1/src/tests/cases",
+      "+test=random +seed=1 +case_dir=build/eco1/src/tests/cases",
+      "+test=random +seed=2 +case_dir=build/eco1/src/tests/cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco1/src/model/arf_model.py",
+  "macros": [
+    "arf_lane",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/arf_top/config.mk",
+    "sdc": [
+      "flow/constraints/arf_top_func.sdc",
+      "flow/constraints/arf_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
