@@ -36,15 +36,17 @@ clean:
 	rm -rf build/*
 
 # FULL SIGN-OFF
-# The lane is built to GDS and its views first, on 8 threads, beside the four-state reset run. Its sign-off run
-# (4 jobs), followed by the lane's floorplan and scan-order check on its placed database, then goes on beside the
-# top's flow (11 threads). Each step runs in a subshell of its own, since a list put in the background with &
-# leaves all but its last command in the foreground. The top's sign-off run (8 jobs) goes on beside the top's
-# floorplan check, the routed clock and layout checks and both scan flushes. Flat timing and the top's views then
-# read both levels' sign-off netlists and parasitics side by side, and last the comparisons of each level's views
-# with flat timing run side by side on 10 and 4 single-threaded sessions. Every step runs even when
-# one before it failed, each leaves its verdict and wall time in build/signoff/status, and the target fails if
-# any step did.
+# Release 1.1 and functional ECO 1 are built and signed off in one run. The lane is built to GDS and its views
+# first, on 8 threads, beside both four-state runs and the synthesis of the patched RTL. The lane's sign-off run
+# (4 jobs) and its floorplan check then go on beside the top's flow (11 threads) and the ECO on the routed lane
+# (4 threads), its views and its sign-off run. The ECO's steps mark the released databases that they start from
+# as old, so that they never walk release 1.1's flow beside the steps that build it. The top's sign-off run goes on beside the ECO top's GDS merge and sign-off run
+# (8 jobs each), the top's floorplan check, the routed clock and layout checks and both scan flushes. Flat
+# timing, the top's views and the own checks of the ECO's design then read each level's sign-off netlists and
+# parasitics, and last the comparisons of both designs' views with flat timing run on 16 single-threaded
+# sessions. Each step runs in a subshell of its own, since a list put in the background with & leaves all but its
+# last command in the foreground. Every step runs even when one before it failed, each leaves its verdict and
+# wall time in build/signoff/status, and the target fails if any step did.
 SIGNOFF_STATUS = build/signoff/status
 
 # With SIGNOFF_FLAGS=--record each level's run writes its main figures to runs/signoff.csv, which the record
@@ -56,37 +58,53 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS) && echo "start $(1) $$(date +%T)" && s
 	echo "$$verdict $$(( $$(date +%s) - start ))" > $(SIGNOFF_STATUS)/$(1); \
 	echo "$$verdict  $(1)  $$(( $$(date +%s) - start )) s"
 SIGNOFF_STEPS = four-state lane-views lane-signoff floorplan top-eco top-signoff checks scan-lane scan-top flat-timing \
-	top-views view-compare-lane view-compare-top
+	top-views view-compare-lane view-compare-top \
+	eco1-four-state eco1-synth eco1-lane eco1-lane-signoff eco1-top eco1-top-signoff eco1-checks eco1-scan-lane \
+	eco1-scan-top eco1-flat-timing eco1-top-views eco1-view-compare-lane eco1-view-compare-top
+SIGNOFF_LOGS = lane-signoff top-signoff eco1-lane-signoff eco1-top-signoff
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); date +%s > $(SIGNOFF_STATUS)/started
 	@( $(call signoff_step,four-state,sh tests/four_state/run.sh) ) & \
+	( $(call signoff_step,eco1-synth,$(SIGNOFF_MAKE) eco1-lane-synth); \
+	$(call signoff_step,eco1-four-state,$(SIGNOFF_MAKE) eco1-four-state) ) & \
 	( $(call signoff_step,lane-views,$(SIGNOFF_MAKE) lane-views) ); \
 	wait
 	@( $(call signoff_step,lane-signoff,$(SIGNOFF_MAKE) lane-signoff); \
 	$(call signoff_step,floorplan,$(SIGNOFF_MAKE) check-floorplan) ) & \
+	( $(call signoff_step,eco1-lane,$(SIGNOFF_MAKE) -o $(LANE_FINAL)/6_final.gds eco1-lane-views); \
+	$(call signoff_step,eco1-lane-signoff,$(SIGNOFF_MAKE) eco1-lane-signoff) ) & \
 	( $(call signoff_step,top-eco,$(SIGNOFF_MAKE) top-eco) ); \
 	wait
 	@( $(call signoff_step,top-signoff,$(SIGNOFF_MAKE) top-signoff TOP_SIGNOFF_JOBS=8) ) & \
+	( $(call signoff_step,eco1-top,$(SIGNOFF_MAKE) -o $(TOP_FINAL)/6_final.gds eco1-top); \
+	$(call signoff_step,eco1-top-signoff,$(SIGNOFF_MAKE) eco1-top-signoff TOP_SIGNOFF_JOBS=8) ) & \
 	( $(call signoff_step,checks,$(SIGNOFF_MAKE) check-top-floorplan check-lane-routed check-top-routed); \
 	$(call signoff_step,scan-lane,$(SIGNOFF_MAKE) scan-lane); \
 	$(call signoff_step,scan-top,$(SIGNOFF_MAKE) scan-top) ); \
 	wait
 	@( $(call signoff_step,flat-timing,$(SIGNOFF_MAKE) flat-timing) ) & \
-	( $(call signoff_step,top-views,$(SIGNOFF_MAKE) top-views) ); \
+	( $(call signoff_step,top-views,$(SIGNOFF_MAKE) top-views) ) & \
+	( $(call signoff_step,eco1-flat-timing,$(SIGNOFF_MAKE) eco1-flat-timing) ) & \
+	( $(call signoff_step,eco1-top-views,$(SIGNOFF_MAKE) eco1-top-views) ) & \
+	( $(call signoff_step,eco1-checks,$(SIGNOFF_MAKE) eco1-checks); \
+	$(call signoff_step,eco1-scan-lane,$(SIGNOFF_MAKE) eco1-scan-lane); \
+	$(call signoff_step,eco1-scan-top,$(SIGNOFF_MAKE) eco1-scan-top) ); \
 	wait
-	@( $(call signoff_step,view-compare-lane,$(SIGNOFF_MAKE) view-compare VIEW_LEVELS=lane VIEW_SESSIONS=10) ) & \
-	( $(call signoff_step,view-compare-top,$(SIGNOFF_MAKE) view-compare VIEW_LEVELS=top VIEW_SESSIONS=4) ); \
+	@( $(call signoff_step,view-compare-lane,$(SIGNOFF_MAKE) view-compare VIEW_LEVELS=lane VIEW_SESSIONS=6) ) & \
+	( $(call signoff_step,view-compare-top,$(SIGNOFF_MAKE) view-compare VIEW_LEVELS=top VIEW_SESSIONS=2) ) & \
+	( $(call signoff_step,eco1-view-compare-lane,$(SIGNOFF_MAKE) eco1-view-compare VIEW_LEVELS=lane VIEW_SESSIONS=6) ) & \
+	( $(call signoff_step,eco1-view-compare-top,$(SIGNOFF_MAKE) eco1-view-compare VIEW_LEVELS=top VIEW_SESSIONS=2) ); \
 	wait
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 		if [ -f $(SIGNOFF_STATUS)/$$step ]; then read verdict seconds < $(SIGNOFF_STATUS)/$$step; \
 		else verdict=MISSING; seconds=-; fi; \
-		printf '%-8s %-14s %6s s\n' $$verdict $$step $$seconds; \
+		printf '%-8s %-22s %6s s\n' $$verdict $$step $$seconds; \
 		[ $$verdict = PASS ] || failed=1; \
 	done; \
 	echo "wall time $$(( $$(date +%s) - $$(cat $(SIGNOFF_STATUS)/started) )) s"; \
-	grep -h '^SIGNOFF ' build/signoff/lane-signoff.log build/signoff/top-signoff.log || failed=1; \
+	for log in $(SIGNOFF_LOGS); do grep -h '^SIGNOFF ' build/signoff/$$log.log || { echo "$$log: no verdict"; failed=1; }; done; \
 	exit $$failed
 
 # CONTINUOUS INTEGRATION
@@ -95,7 +113,7 @@ signoff:
 # 4 for the bench and mutants, about 2 for the top synthesis and 1 for the quick group).
 CI_WORK  = build/ci
 CI_STEPS = lock model cases view-compare-selftest spef-ground-selftest four-state bench-top bench-lane lane-place floorplan floorplan-selftest lane-early \
-	top-synth top-early
+	top-synth top-early eco1-src eco1-model eco1-four-state eco1-bench-lane eco1-bench-top eco1-cross-bench
 
 define ci_step
 	@mkdir -p $(CI_WORK)/status
@@ -118,8 +136,8 @@ CI_LANE_EARLY_CHECKS = lock placement sdc constrained exceptions
 CI_TOP_EARLY_CHECKS = lock sdc constrained exceptions
 comma := ,
 
-.PHONY: ci-steps ci-quick ci-function ci-lane ci-lane-checks ci-top $(addprefix ci-,$(CI_STEPS))
-.NOTPARALLEL: ci-quick ci-function ci-lane ci-top
+.PHONY: ci-steps ci-quick ci-function ci-lane ci-lane-checks ci-top ci-eco1 $(addprefix ci-,$(CI_STEPS))
+.NOTPARALLEL: ci-quick ci-function ci-lane ci-top ci-eco1
 
 ci:
 	@rm -rf $(CI_WORK)/status; \
@@ -143,7 +161,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-steps: ci-quick ci-function ci-lane ci-top
-ci-quick: ci-lock ci-model ci-cases ci-view-compare-selftest ci-spef-ground-selftest ci-four-state
+ci-quick: ci-lock ci-model ci-cases ci-view-compare-selftest ci-spef-ground-selftest ci-four-state ci-eco1
+ci-eco1: ci-eco1-src ci-eco1-model ci-eco1-four-state ci-eco1-bench-lane ci-eco1-bench-top ci-eco1-cross-bench
 ci-function: ci-bench-top ci-bench-lane
 ci-lane: ci-lane-place ci-lane-checks
 ci-lane-checks: ci-floorplan ci-floorplan-selftest ci-lane-early
@@ -178,6 +197,33 @@ ci-bench-top:
 ci-bench-lane:
 	$(call ci_step,bench-lane,signoff run signoff/arf_lane.toml --only $(subst $() ,$(comma),$(CI_LANE_CHECKS)) -j 4 \
 		--out build/signoff/ci_lane && $(call ci_partial,build/signoff/ci_lane,$(CI_LANE_CHECKS)))
+
+# FUNCTIONAL ECO 1
+# The patched copy of the RTL, bench and model, its model tests and four-state run, the bench of both ECO
+# configurations (the top's with coverage) and the cross-runs of each release's bench on the other's RTL.
+# Mutants of the patched copy run in make signoff.
+CI_ECO1_LANE_CHECKS = lock design bench
+CI_ECO1_TOP_CHECKS  = lock design bench coverage
+
+ci-eco1-src:
+	$(call ci_step,eco1-src,$(MAKE) --no-print-directory eco1-src)
+
+ci-eco1-model: ci-eco1-src
+	$(call ci_step,eco1-model,cd build/eco1/src && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py)
+
+ci-eco1-four-state: ci-eco1-src
+	$(call ci_step,eco1-four-state,$(MAKE) --no-print-directory eco1-four-state)
+
+ci-eco1-bench-lane: ci-eco1-src
+	$(call ci_step,eco1-bench-lane,signoff run signoff/arf_lane_eco1.toml --only $(subst $() ,$(comma),$(CI_ECO1_LANE_CHECKS)) \
+		-j 4 --out build/signoff/ci_lane_eco1 && $(call ci_partial,build/signoff/ci_lane_eco1,$(CI_ECO1_LANE_CHECKS)))
+
+ci-eco1-bench-top: ci-eco1-src
+	$(call ci_step,eco1-bench-top,signoff run signoff/arf_top_eco1.toml --only $(subst $() ,$(comma),$(CI_ECO1_TOP_CHECKS)) \
+		-j 4 --out build/signoff/ci_top_eco1 && $(call ci_partial,build/signoff/ci_top_eco1,$(CI_ECO1_TOP_CHECKS)))
+
+ci-eco1-cross-bench:
+	$(call ci_step,eco1-cross-bench,$(MAKE) --no-print-directory eco1-cross-bench ECO1_CROSS_JOBS=2)
 
 # LANE THROUGH PLACEMENT
 # The flow makes run with -j1, because the flow's own Makefile runs Yosys twice over one netlist when it is

@@ -75,6 +75,7 @@ name = "arf_lane"
 lef = "$views/arf_lane.lef"
 gds = "$lane/6_final.gds"
 lib = { SS = "$views/arf_lane_slow_max.lib", SS_rcmin = "$views/arf_lane_slow_min.lib", TT = "$views/arf_lane_typ_max.lib", FF = "$views/arf_lane_fast_min.lib", FF_rcmax = "$views/arf_lane_fast_max.lib" }
+report = "build/signoff/arf_lane_eco1/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

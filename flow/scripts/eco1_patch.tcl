@@ -110,7 +110,7 @@ set drop [new_cell eco1_drop NAND3x1_ASAP7_75t_R]
 [$drop findITerm C] connect $flagged_net
 [$drop findITerm Y] connect $drop_net
 
-set mark_new_net [new_net eco1_mark]
+set mark_new_net [new_net eco1_mark_next]
 set mark [new_cell eco1_mark OA21x2_ASAP7_75t_R]
 [$mark findITerm A1] connect $inspected_n
 [$mark findITerm A2] connect $flagged_net
@@ -209,12 +209,31 @@ set lower_layers [lmap {name above} {M1 M2 M2 M3 M3 M4 M4 M4} { list [$tech find
 set touched [list $inspected_n $map_hit_n $port_seen_n $dest_flag_n $inspected_net $keep_net $drop_net $mark_net \
   $flagged_net $mark_new_net]
 
-# A new net has no guides of its own, so it takes those of the nets at its cells' inputs as well.
-set borrowed [concat [net_guides $map_hit_n] [net_guides $port_seen_n] [net_guides $dest_flag_n] [net_guides $mark_net]]
+# The released guides of a net lead to where its pins were, so each net also gets the box around all its
+# pins on M2 to M5. Without it the router stopped with DRT-0218 on the three nets of the removed NAND2.
+set upper_layers [lmap {name above} {M2 M3 M3 M4 M4 M5 M5 M5} { list [$tech findLayer $name] [$tech findLayer $above] }]
+proc pin_box {net} {
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
 foreach net $touched {
   set guides [net_guides $net]
-  if {![llength $guides]} {
-    set guides $borrowed
+  lassign [pin_box $net] x0 y0 x1 y1
+  foreach pair $upper_layers {
+    lassign $pair layer above
+    lappend guides [list $layer $above [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] \
+      [expr {$y1 + $reach}] 0]
   }
   foreach inst $added {
     set connected 0

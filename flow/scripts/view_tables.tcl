@@ -1,14 +1,3 @@
-# Procedures shared by the lane's views (lane_views.tcl) and the top's hand-off views (handoff_top_views.tcl).
-#
-# write_timing_model holds one clock-to-output table per output and clock, built from the latest arrival at
-# the output with the SDC's derates set aside, and one scalar setup and one scalar hold value per input. One
-# table cannot serve both checks at an output: a hold check on the latest path is optimistic by the spread
-# between the earliest and the latest path, and a nominal table derated by the reader's global factor misses
-# the SRAM's wider derate inside. So each corner gets two files, the max view for late (setup) analysis and
-# the min view for early (hold) analysis, as read_liberty -max and -min take them. In the max view each
-# clock-to-output table follows the latest derated arrival and in the min view the earliest, each divided by
-# the global cell derate that the reader applies to the arc. Both carry the same derated checks.
-
 # The SDC's global cell derate of each side, from its text: set_timing_derate -early|-late X with no object,
 # with or without -cell_delay. The reader of a view applies the same factor to the view's arcs.
 proc view_global_derates {text} {
@@ -122,6 +111,8 @@ proc view_output_slews {outputs} {
 
 # {port {clock {rise|fall {min|max ps}}}}: the shift that takes each clock-to-output table, written from the
 # latest nominal arrival, to the derated arrival of each side divided by the reader's factor for that side.
+# write_timing_model's one table per output follows the latest path, so a hold check on it is optimistic by the
+# spread between the earliest and the latest path. Each corner therefore gets a max view and a min view.
 proc view_output_steps {nominal derated factors} {
   set steps {}
   dict for {name clocks} $derated {

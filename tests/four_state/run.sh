@@ -1,9 +1,10 @@
 #!/bin/sh
 # Four-state reset simulation of arf_top in Icarus. FOUR_STATE_RTL may name a folder of
-# replacement RTL files, matched by file name, to try the check on a damaged copy.
+# replacement RTL files, matched by file name, to try the check on a damaged or patched copy, and
+# FOUR_STATE_OUT the folder of its results.
 set -e
 cd "$(dirname "$0")/../.."
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p "$out"
 
 files=""
