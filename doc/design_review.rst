@@ -536,6 +536,70 @@ that covers it and whether the fault is still open.
        lane outputs with the top's load included, exceeds its
        ``max_capacitance`` (least margin 7.66 fF at FF, inside a lane)
 
+Review of functional ECO 1
+--------------------------
+
+The change of release 1.2 (one entry of the action table, made on release
+1.1's routed lane) was worked through in the same way: the gate patch, the
+reused top and the way the changed registers are found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E-1
+     - A packet that is not inspected, with map_hit, port_hit and dst_flag
+       set, must keep action 3. A patch that clears action bit 14 whenever
+       the destination is mapped and flagged turns it into a drop, and
+       DROP_COUNT counts it.
+     - serious
+     - Bit 14 is cleared only for an inspected packet (an OA21 with the
+       inverted inspected register as one input), and bit 15 takes the
+       flagged term through the same NAND that already holds the inspected
+       input.
+     - the not-inspected packet of the patched ``test=map``; ``equiv`` and
+       ``rtl`` of ``arf_lane_eco1``
+   * - E-2
+     - The top reuses release 1.1's database and netlist. If the ECO moved
+       or reshaped a lane pin, the top's wires would no longer meet it, and
+       only LVS of the merged GDS would show it.
+     - serious
+     - The lane's ports, pins, pin order and outline are frozen in
+       ``arf_lane_eco1``, and the top stage stops unless the ECO's LEF
+       equals release 1.1's byte for byte.
+     - ``frozen`` of ``arf_lane_eco1``; ``make eco1-top``; LVS of
+       ``arf_top_eco1``
+   * - E-3
+     - The patched RTL synthesised again reorders the cells of
+       ``arf_dest_table`` with the same function, so a textual difference of
+       the two netlists names registers that did not change.
+     - moderate
+     - The changed registers are found by proving each register input and
+       lane output of the two netlists equal with the registers cut
+       (``flow/scripts/changed_registers.py``). The patch stage stops unless
+       that list is exactly the two action bits it patches.
+     - ``make eco1-changes``; the stage failed as it should on an empty list
+   * - E-4
+     - A reflector-port packet from a legitimate service (a DNS resolver
+       answering from port 53, say) toward a destination that is mapped and
+       flagged is now dropped, where release 1.1 marked it.
+     - minor
+     - None: this is the change asked for. The interface specification and
+       the README say which release does which.
+     - the patched ``test=map`` and the cross-runs of both benches
+   * - E-5
+     - The lane bench of the patched copy took 37.1 s of its 40 s budget on
+       a loaded machine (26.8 s alone, against 26.2 s for release 1.1).
+     - minor
+     - None yet. The directed entries add about 0.7 s, and the rest is the
+       machine's load.
+     - sign-off's bench check
+
 Open at release 1.0
 -------------------
 

@@ -15,6 +15,30 @@ unless another run is named. Release 1.0 (commit affe1c4, release run
 ``make_signoff_3``) had the same lane and the same floorplan, and older
 timing views (review row R-16).
 
+Release 1.2
+-----------
+
+Release 1.2 is functional ECO 1 on release 1.1: one entry of the action
+table changes from mark to drop (interface specification, "Verdict"). It was
+made on release 1.1's routed lane by three new cells and one removed, with
+ten nets routed again, and the top keeps release 1.1's database, netlist and
+parasitics with the new lane as its macro (``runs/eco_1.rst``). Its release
+run is still to come. For chip integration:
+
+==========================  ==================================================
+view                        change from release 1.1
+==========================  ==================================================
+lane GDS                    new (the ECO's cells and wires)
+lane LEF                    none, byte for byte
+lane Liberty                new; 803 to 810 numbers of each view moved, by
+                            at most 1.42 ps
+lane netlist                new cells inside; ports and their order unchanged
+top GDS                     merged again with the new lane
+top database, netlist, DEF  none, byte for byte
+top Liberty                 written again from the new lane views
+SDC                         none; no constraint file changed
+==========================  ==================================================
+
 Outline and pins
 ----------------
 

@@ -97,7 +97,7 @@ ECO1_TOP_FLOW  = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 
 $(ECO1_TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.gds $(ECO1_LANE_FINAL)/6_final.gds $(ECO1_LANE_VIEWS)/arf_lane.lef
 	cmp $(LANE_VIEWS)/arf_lane.lef $(ECO1_LANE_VIEWS)/arf_lane.lef
-	mkdir -p $(ECO1_TOP_FINAL)
+	mkdir -p $(ECO1_TOP_FINAL) $(ECO1_TOP_WORK)/logs/asap7/arf_top/eco $(ECO1_TOP_WORK)/reports/asap7/arf_top/eco
 	cp $(foreach file,odb def v sdc spef,$(TOP_FINAL)/6_final.$(file)) $(ECO1_TOP_FINAL)/
 	$(ECO1_TOP_FLOW) do-gds
 
@@ -117,13 +117,27 @@ ECO1_OWN = $(MAKE) --no-print-directory -j1 -o $(ECO1_LANE_FINAL)/6_final.gds -o
 	FLAT_WORK=build/eco1/flat FLAT_TOP_OUT=$(ECO1_SIGNOFF_TOP) FLAT_LANE_OUT=$(ECO1_SIGNOFF_LANE) \
 	TOP_VIEWS=$(ECO1_TOP_VIEWS) VIEW_LANE_VIEWS=$(ECO1_LANE_VIEWS) VIEW_WORK=build/eco1/view_compare
 
-.PHONY: eco1-four-state eco1-checks eco1-scan-lane eco1-scan-top eco1-flat-timing eco1-top-views eco1-view-compare
+.PHONY: eco1-four-state eco1-checks check-eco1-top-frozen eco1-scan-lane eco1-scan-top eco1-flat-timing eco1-top-views eco1-view-compare
 
 eco1-four-state: $(ECO1_SRC)/stamp
 	FOUR_STATE_RTL=$(ECO1_SRC)/rtl FOUR_STATE_OUT=build/eco1/four_state sh tests/four_state/run.sh
 
-eco1-checks:
+eco1-checks: check-eco1-top-frozen
 	$(ECO1_OWN) check-lane-routed check-top-routed
+
+# Sign-off's frozen check refuses a start that equals the final layout, which the ECO's top is. This check stands
+# in for it: the top's database, DEF and netlist must be release 1.1's byte for byte, and the lane's LEF too.
+ECO1_FROZEN_TOP  ?= $(TOP_FINAL)
+ECO1_FROZEN_LANE ?= $(LANE_VIEWS)
+check-eco1-top-frozen:
+	@failed=0; \
+	for file in 6_final.odb 6_final.def 6_final.v; do \
+		if cmp -s $(ECO1_FROZEN_TOP)/$$file $(ECO1_TOP_FINAL)/$$file; then echo "PASS  top $$file equals release 1.1's"; \
+		else echo "FAIL  top $$file differs from release 1.1's ($(ECO1_FROZEN_TOP)/$$file)"; failed=1; fi; \
+	done; \
+	if cmp -s $(ECO1_FROZEN_LANE)/arf_lane.lef $(ECO1_LANE_VIEWS)/arf_lane.lef; then echo "PASS  lane LEF equals release 1.1's"; \
+	else echo "FAIL  lane LEF differs from release 1.1's"; failed=1; fi; \
+	exit $$failed
 
 eco1-scan-lane:
 	$(ECO1_OWN) scan-lane

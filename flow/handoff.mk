@@ -2,18 +2,33 @@
 # Every input is a variable, so that the views can be written from any complete pair of routed levels and their
 # sign-off runs. The targets name no flow stage as a prerequisite and never start the flows: they check their
 # inputs and stop where one is missing.
-HANDOFF              ?= build/handoff
+
+# Release 1.2, functional ECO 1 on release 1.1, is handed off by default, and HANDOFF_RELEASE=1.1 hands off
+# release 1.1 from the same build.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF              ?= build/handoff_1.1
 HANDOFF_LANE_RESULTS ?= $(LANE_FINAL)
 HANDOFF_LANE_VIEWS   ?= $(LANE_VIEWS)
 HANDOFF_LANE_SIGNOFF ?= build/signoff/arf_lane
 HANDOFF_TOP_RESULTS  ?= $(TOP_FINAL)
 HANDOFF_TOP_SIGNOFF  ?= build/signoff/arf_top
+HANDOFF_TOP_VIEWS    ?= $(TOP_VIEWS)
+HANDOFF_DESIGN        = release 1.1
+else
+HANDOFF              ?= build/handoff
+HANDOFF_LANE_RESULTS ?= $(ECO1_LANE_FINAL)
+HANDOFF_LANE_VIEWS   ?= $(ECO1_LANE_VIEWS)
+HANDOFF_LANE_SIGNOFF ?= build/signoff/arf_lane_eco1
+HANDOFF_TOP_RESULTS  ?= $(ECO1_TOP_FINAL)
+HANDOFF_TOP_SIGNOFF  ?= build/signoff/arf_top_eco1
+HANDOFF_TOP_VIEWS    ?= $(ECO1_TOP_VIEWS)
+HANDOFF_DESIGN        = release 1.2, functional ECO 1 on release 1.1 (sign-off configurations arf_lane_eco1 and arf_top_eco1)
+endif
 HANDOFF_CORES        ?= 2
 HANDOFF_UNANNOTATED_MAX ?= 0
 HANDOFF_WORK          = $(HANDOFF)/work
 HANDOFF_OPENROAD      = openroad -exit -no_init -no_splash -threads $(HANDOFF_CORES)
-
-HANDOFF_TOP_VIEWS    ?= $(TOP_VIEWS)
 
 # Each corner's lane views, max and min (lane_views.tcl). The sessions that need one lane view per corner
 # read the one for the side that binds there: max at SS, min at FF.
@@ -75,7 +90,7 @@ handoff_top_abstract = $(call handoff_session,handoff_top_views.tcl,HANDOFF_VIEW
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git status --porcelain --untracked-files=no | grep -q . && echo ", with local changes")
 
 handoff: handoff-liberty handoff-lane handoff-top
-	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) --commit "$(HANDOFF_COMMIT)" \
+	$(PYTHON) flow/scripts/handoff_manifest.py --handoff $(HANDOFF) --commit "$(HANDOFF_COMMIT)" --design "$(HANDOFF_DESIGN)" \
 		--signoff arf_lane=$(HANDOFF_LANE_SIGNOFF)/report.json --signoff arf_top=$(HANDOFF_TOP_SIGNOFF)/report.json
 
 handoff-liberty:

@@ -13,6 +13,20 @@ arf_lane,setup_slack_ns,0.011592
 arf_lane,synth_cells,29519
 arf_lane,timed_endpoints,15718
 arf_lane,wire_length_um,195075
+arf_lane_eco1,bench_lane_mpps,600.02
+arf_lane_eco1,bench_verdict_latency_cycles,9
+arf_lane_eco1,cell_area_um2,4150.01
+arf_lane_eco1,core_area_um2,11955.6
+arf_lane_eco1,die_area_um2,12062
+arf_lane_eco1,excepted_endpoints,0
+arf_lane_eco1,exceptions,2
+arf_lane_eco1,hold_slack_ns,0.005255
+arf_lane_eco1,period_ns,0.8333
+arf_lane_eco1,power_mw,42.1674
+arf_lane_eco1,setup_slack_ns,0.010691
+arf_lane_eco1,synth_cells,29519
+arf_lane_eco1,timed_endpoints,15718
+arf_lane_eco1,wire_length_um,195219
 arf_top,bench_lane_mpps,600.02
 arf_top,bench_verdict_latency_cycles,9
 arf_top,cell_area_um2,2905.52

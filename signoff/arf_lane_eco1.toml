@@ -14,8 +14,8 @@ gds = "build/eco1/arf_lane/results/asap7/arf_lane/eco1/6_final.gds"
 [frozen]
 start = "build/arf_lane/results/asap7/arf_lane/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_verdict/_2942_", "FILLER_*"]
-reason = "u_verdict/_2942_ (NAND2 of action bit 15) is replaced by eco1_drop (NAND3) with the flagged-reflector input; the decap and filler cells at the new cells' sites and in the NAND2's site are removed and filled again"
+except = ["u_verdict/_2942_"]
+reason = "u_verdict/_2942_ (NAND2 of action bit 15) is replaced by eco1_drop (NAND3), which adds the flagged-reflector input"
 
 # ECO targets, set from the patch before it ran: three new cells and one removed, three decap sites and the
 # NAND2's site filled again with at most two fillers each, and the ten nets at the patched pins with up to 30

@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--handoff", required=True, type=Path)
     parser.add_argument("--signoff", action="append", required=True, help="LEVEL=REPORT_JSON")
     parser.add_argument("--commit", required=True, help="commit of the checkout, with a note if it is modified")
+    parser.add_argument("--design", required=True, help="the release and design that the views are of")
     arguments = parser.parse_args()
 
     # SIGN-OFF RUNS
@@ -53,6 +54,7 @@ def main():
     lines = [f"{'file':<{width}}  {'bytes':>10}  {'sha256':<64}  input of sign-off"]
     lines += [f"{name:<{width}}  {size:>10}  {digest}  {judged}" for name, size, digest, judged in rows]
     lines.append("")
+    lines.append(f"design: {arguments.design}")
     lines.append(f"commit: {arguments.commit}")
     lines += [f"sign-off {level}: {run['verdict']}{' with the release bars' if run['release'] else ''} ({run['report']})"
               for level, run in runs.items()]

@@ -13,6 +13,16 @@ passed, the comparison of both levels' timing views with flat timing included (`
 hand-off was written from that build with `make handoff`. Release 1.0 is commit affe1c4 (`runs/make_signoff_3.rst`)
 and stays buildable from it; release 1.1 replaces its timing views, which were optimistic for hold (R-16).
 
+Release 1.2 is in progress: functional ECO 1 (`runs/eco_1.rst`) changes one entry of the action table on release
+1.1's routed lane, and its own sign-off configurations are run by `make signoff` beside release 1.1's. Its release
+run is still to come, so release 1.1 is the signed-off design.
+
+| release | commit | behaviour | signed off by |
+|---|---|---|---|
+| 1.0 | affe1c4 | drops on `map_hit & (sig_hit \| (port_hit & src_heavy))` | `make_signoff_3` |
+| 1.1 | f9adb55 | as 1.0; new timing views of both levels | `make_signoff_5` |
+| 1.2 | not yet released | also drops a reflector-port packet to a mapped, flagged destination, which 1.0 and 1.1 mark (ECO 1 on 1.1's lane) | work-tree runs only (`runs/eco_1.rst`); release run to come |
+
 <img src="runs/arf_top_route.png" alt="Routed top level" width="360">
 
 *The routed top (258.336 x 257.04 um) of `make_signoff_5`: the flow's own routing picture, scaled by
@@ -99,6 +109,30 @@ input changed: the lane's databases are byte for byte release 1.0's, and only th
   its ECO (release 1.0: six). Flat setup is +15.5 ps and the map link +84.2 ps (+12.1 and +89.6 ps in release 1.0,
   read without the coupling of R-19).
 
+### Functional ECO 1 (release 1.2, not yet released)
+
+ECO 1 makes the lane drop an inspected packet when `map_hit & (evidence | (port_hit & dst_flag))`. It is made on
+release 1.1's signed-off databases, which it reads and never writes, so `make` still rebuilds release 1.1 from the
+same files (`runs/eco_1.rst`).
+
+- `rtl/`, `tb/`, `model/` and release 1.1's flow scripts, constraints and settings are unchanged. The RTL, model,
+  case generator and bench changes are patches in `eco/`, which `make eco1-src` applies to a copy in
+  `build/eco1/src`.
+- The patched RTL is synthesised with the lane's settings, and the registers whose next state changes are found by
+  proving the two netlists equal register by register (`flow/scripts/changed_registers.py`): the two action bits
+  of the verdict register. A hand-written patch of three cells (`flow/scripts/eco1_patch.tcl`) replaces one NAND2
+  on release 1.1's routed lane, takes the sites of three decap cells and routes ten nets again. No released cell
+  moved, and the lane's LEF is byte for byte release 1.1's.
+- The top keeps release 1.1's database, netlist and parasitics, and only its GDS is merged again with the new lane
+  (`make eco1-top`).
+- `signoff/arf_lane_eco1.toml` and `signoff/arf_top_eco1.toml` include the same locked limits, freeze release 1.1's
+  databases and hold the ECO's own targets as goals. `make signoff` runs them and the project's own scripts on the
+  ECO's design beside release 1.1's. CI runs the patched copy's model tests and four-state run, `signoff run --only
+  lock,design,bench` on both ECO configurations (the top's with coverage) and the cross-runs of each release's bench
+  on the other's RTL; mutants of the patched copy run only in `make signoff`.
+- On the work-tree build `arf_lane_eco1` ended SIGNOFF PASS with 3 cells added, 1 removed, 0 moved and 10 nets
+  rerouted; lane setup is +10.7 ps at SS (release 1.1: +11.6 ps) and hold +5.3 ps at FF.
+
 ## Known weaknesses
 
 - Core-domain skew is 86.8 ps at SS against the 100 ps limit (92.8 ps in release 1.0). Ordering the spine's chains
@@ -162,7 +196,10 @@ checks.
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
 | `make top-views` | the top's Liberty, a max and a min view for SS and FF, from sign-off's routed top with the lanes' views |
 | `make view-compare` | each level's views against flat timing, pin by pin, on sign-off's netlists and extraction (`VIEW_LEVELS=lane` or `top`; part of `make signoff`) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of release 1.2 into `build/handoff`; `HANDOFF_RELEASE=1.1` writes release 1.1's into `build/handoff_1.1` |
+| `make eco1-src`, `make eco1-cross-bench` | the patched copy of ECO 1, and each release's bench on the other's RTL |
+| `make eco1-changes`, `make eco1-lane`, `make eco1-lane-views`, `make eco1-top` | the registers that ECO 1 changes, the patch on release 1.1's routed lane, its views, and the top with the new lane |
+| `make eco1-lane-signoff`, `make eco1-top-signoff`, `make eco1-checks` | sign-off of both ECO configurations and the own checks on the ECO's design |
 
 `build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and
 `TOP_ROUTE_ITERATIONS` stop each level's detailed router after that many passes (20 by default at both levels), and `SIGNOFF_FLAGS=--record` lets the sign-off runs write their figures to `runs/signoff.csv`.
