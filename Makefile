@@ -46,7 +46,8 @@ clean:
 # parasitics, and last the comparisons of both designs' views with flat timing run on 16 single-threaded
 # sessions. Each step runs in a subshell of its own, since a list put in the background with & leaves all but its
 # last command in the foreground. Every step runs even when one before it failed, each leaves its verdict and
-# wall time in build/signoff/status, and the target fails if any step did.
+# wall time in build/signoff/status, and the target fails if any step did, or if a level ends other than SIGNOFF
+# PASS (OPEN on a 'tool:' row included).
 SIGNOFF_STATUS = build/signoff/status
 
 # With SIGNOFF_FLAGS=--record each level's run writes its main figures to runs/signoff.csv, which the record
@@ -104,7 +105,8 @@ signoff:
 		[ $$verdict = PASS ] || failed=1; \
 	done; \
 	echo "wall time $$(( $$(date +%s) - $$(cat $(SIGNOFF_STATUS)/started) )) s"; \
-	for log in $(SIGNOFF_LOGS); do grep -h '^SIGNOFF ' build/signoff/$$log.log || { echo "$$log: no verdict"; failed=1; }; done; \
+	for log in $(SIGNOFF_LOGS); do grep -h '^SIGNOFF ' build/signoff/$$log.log || { echo "$$log: no verdict"; failed=1; }; \
+		grep -q '^SIGNOFF PASS' build/signoff/$$log.log || failed=1; done; \
 	exit $$failed
 
 # CONTINUOUS INTEGRATION

@@ -158,6 +158,64 @@ The own checks on the ECO's lane (``make eco1-checks``, ``make
 eco1-scan-lane``) passed: insertion 263.1 ps, skew 48.8 ps, hold buffers
 6.04%, SLVT 0.62%, and 4 of 4 chains flushed.
 
+Top with the ECO's lane
+-----------------------
+
+``make eco1-top`` found the ECO's LEF equal to release 1.1's, copied release
+1.1's finished top (database, DEF, netlist, SDC and SPEF) and merged its GDS
+again with the new lane. No change at the top was needed.
+``signoff run signoff/arf_top_eco1.toml -j 8 --record``::
+
+    SIGNOFF FAIL arf_top_eco1 (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+Every check but two passed, ``levels`` among them, on the ECO lane's own
+sign-off run (``build/signoff/arf_lane_eco1/report.json says PASS``), with
+DRC and LVS of the merged GDS. The two that failed are a limit of the
+command:
+
+- ``frozen`` stops with ``error run: frozen.start is the final layout
+  itself``. The ECO's top database is byte for byte its start, release 1.1's
+  signed-off top, as a faithful read and write of that database in openroad
+  also is, so there is no change for the check to judge.
+- ``goals`` then fails on the four ECO targets, each ``this run measured no
+  figure cells_added`` and so on, because those figures come from ``frozen``.
+
+Both stand in ``signoff/pending`` as ``tool:`` rows, and the verdict of a
+whole run is SIGNOFF OPEN; a run of ``--only frozen,goals`` showed the rows
+matching. The own check ``check-eco1-top-frozen`` (part of ``make
+eco1-checks``) stands in: it compares the ECO top's database, DEF and netlist
+and the lane's LEF with release 1.1's byte for byte. It passed, and it failed
+as it should when pointed at the top before its timing ECO::
+
+    FAIL  top 6_final.odb differs from release 1.1's (build/arf_top/results/asap7/arf_top/base/6_final.odb)
+
+The top's figures are release 1.1's within rounding: setup +13.2 ps, hold
++10.2 ps at FF in func and +8.7 ps in shift, +36.4 ps at SS on the min views,
+IR drop 1.09%, mutants 90% and 85%, lines 99.5% and branches 98.6%.
+
+Own checks on the ECO's design
+------------------------------
+
+==========================  =========  =============================================
+step                        verdict    figures
+==========================  =========  =============================================
+four-state (patched RTL)    PASS       no control output unknown after reset
+checks (lane and top)       PASS       insertion 440.3 ps, taps 2.1 ps apart, skew
+                                       86.8 ps at SS and 67.6 ps at FF, hold buffers
+                                       6.04% and 3.56%, SLVT 0.62% and 0%, H-tree on
+                                       M6 and M7
+scan-lane, scan-top         PASS       4 of 4 and 19 of 19 chains flushed
+flat timing                 PASS       setup +15.5 ps, hold +19.1 ps at SS and +7.0 ps
+                                       at FF, map link +84.2 ps
+top views                   PASS       SS and FF, max and min
+view comparison             PASS       4,008 lane pins and 1,680 top ports in func and
+                                       shift at SS and FF, worst +1.8 ps for hold
+==========================  =========  =============================================
+
+Each ran with the ECO's make targets on its own folders under
+``build/eco1``. The flat check read both ECO sign-off runs' netlists and
+extraction.
+
 Cross-runs of the benches
 -------------------------
 
@@ -179,8 +237,12 @@ run's model of the clock gate, not sign-off's cell model.
 Not done or weak
 ----------------
 
-- These runs are a work-tree build. The release run of ``make signoff`` with
-  both releases is still to come.
+- These runs are a work-tree build, and the ECO's steps were started by
+  hand, one after another, not by ``make signoff``. The release run of
+  ``make signoff`` with both releases is still to come, and no whole
+  ``make signoff`` has run with the ECO's steps in it yet.
+- ``arf_top_eco1`` cannot reach SIGNOFF PASS while the frozen check refuses
+  an unchanged top; it ends OPEN on two ``tool:`` rows.
 - The patched lane bench took 37.1 s of its 40 s budget once on a loaded
   machine (review row E-5).
 - No drawn mutant fell on the changed line. Three hand-made variants of it

@@ -42,3 +42,18 @@ arf_top,setup_slack_ns,0.01322
 arf_top,synth_cells,16033
 arf_top,timed_endpoints,17681
 arf_top,wire_length_um,258547
+arf_top_eco1,bench_lane_mpps,600.02
+arf_top_eco1,bench_verdict_latency_cycles,9
+arf_top_eco1,cell_area_um2,2905.52
+arf_top_eco1,core_area_um2,65902.5
+arf_top_eco1,die_area_um2,66402.7
+arf_top_eco1,excepted_endpoints,629
+arf_top_eco1,exceptions,13
+arf_top_eco1,hold_slack_ns,0.008651
+arf_top_eco1,max_delays_ns,2.8333
+arf_top_eco1,period_ns,0.8333
+arf_top_eco1,power_mw,172.011
+arf_top_eco1,setup_slack_ns,0.01322
+arf_top_eco1,synth_cells,16033
+arf_top_eco1,timed_endpoints,17681
+arf_top_eco1,wire_length_um,258547

@@ -131,9 +131,24 @@ same files (`runs/eco_1.rst`).
   lock,design,bench` on both ECO configurations (the top's with coverage) and the cross-runs of each release's bench
   on the other's RTL; mutants of the patched copy run only in `make signoff`.
 - On the work-tree build `arf_lane_eco1` ended SIGNOFF PASS with 3 cells added, 1 removed, 0 moved and 10 nets
-  rerouted; lane setup is +10.7 ps at SS (release 1.1: +11.6 ps) and hold +5.3 ps at FF.
+  rerouted; lane setup is +10.7 ps at SS (release 1.1: +11.6 ps) and hold +5.3 ps at FF. `arf_top_eco1` passed 28
+  checks, and every own step passed on the ECO's design (flat timing +15.5 ps setup and +7.0 ps hold at FF, both
+  view comparisons within 2 ps, 19 of 19 chains).
+- `arf_top_eco1` ends SIGNOFF OPEN, not PASS. Its top database is byte for byte release 1.1's, and `signoff` stops
+  its frozen check with "frozen.start is the final layout itself", so the ECO targets at the top have no figures.
+  Both stand in `signoff/pending` as `tool:` rows, and the project's own `check-eco1-top-frozen` (in `make
+  eco1-checks`) stands in: the top's database, DEF and netlist and the lane's LEF equal release 1.1's byte for
+  byte. `make signoff` counts a level that ends OPEN as a failure.
 
 ## Known weaknesses
+
+- Release 1.2 has no release run yet, and `make signoff` has not yet run whole with the ECO's steps in it; the
+  ECO's figures come from its steps run one after another on a work-tree build (`runs/eco_1.rst`).
+- `arf_top_eco1` ends OPEN on two `tool:` rows (frozen and its goals), since `signoff` will not judge a top database
+  that equals its start. The byte comparison of `check-eco1-top-frozen` stands in.
+- The patched lane bench took 37.1 s of its 40 s budget once on a loaded machine (review row E-5).
+- No drawn mutant of the patched copy falls on the changed line; three hand-made variants were caught by the
+  patched `test=map` and are not a committed check.
 
 - Core-domain skew is 86.8 ps at SS against the 100 ps limit (92.8 ps in release 1.0). Ordering the spine's chains
   by clock branch did not reduce it in a useful way.
