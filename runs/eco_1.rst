@@ -216,6 +216,22 @@ Each ran with the ECO's make targets on its own folders under
 ``build/eco1``. The flat check read both ECO sign-off runs' netlists and
 extraction.
 
+Hand-off
+--------
+
+``make handoff`` now writes release 1.2 by default (``HANDOFF_RELEASE=1.1``
+writes release 1.1 into ``build/handoff_1.1``). From this build it took
+5 min 22 s. Its manifest names the design and both ECO sign-off runs::
+
+    design: release 1.2, functional ECO 1 on release 1.1 (sign-off configurations arf_lane_eco1 and arf_top_eco1)
+    commit: b1c4eb64a7ae8740487e4fcd4259859dd7d40317
+    sign-off arf_lane: PASS (build/signoff/arf_lane_eco1/report.json)
+    sign-off arf_top: FAIL (build/signoff/arf_top_eco1/report.json)
+
+The top's verdict is FAIL in that manifest because its run came before the
+``tool:`` rows were listed. Both GDS files are those that the sign-off runs
+read, and the lane's LEF in the hand-off is release 1.1's byte for byte.
+
 Cross-runs of the benches
 -------------------------
 
