@@ -94,6 +94,13 @@ of that name collide in Verilog; the net is now ``eco1_mark_next``.
 The stage runs on 4 threads (``ECO1_CORES``), as in ``make signoff``. A trial
 on 8 threads gave the same placement, markers and timing.
 
+A repeat of the whole lane stage into a fresh folder (``make eco1-lane
+ECO1_WORK=build/eco1_repeat``, 43 min 41 s on 4 threads from synthesis of the
+patched RTL) gave the same synthesised netlist (apart from its source-path
+attributes), the same changed-register list, and a database, DEF and netlist
+equal byte for byte. Its GDS differs only in the date fields of its library
+and structure headers, and its SPEF only in its date line.
+
 Frozen figures
 --------------
 
@@ -180,9 +187,13 @@ command:
 - ``goals`` then fails on the four ECO targets, each ``this run measured no
   figure cells_added`` and so on, because those figures come from ``frozen``.
 
-Both stand in ``signoff/pending`` as ``tool:`` rows, and the verdict of a
-whole run is SIGNOFF OPEN; a run of ``--only frozen,goals`` showed the rows
-matching. The own check ``check-eco1-top-frozen`` (part of ``make
+Both stand in ``signoff/pending`` as ``tool:`` rows. A second whole run
+with the rows listed, and without ``--record``, ended::
+
+    SIGNOFF OPEN arf_top_eco1 (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+
+with its record check passing (17 of 17 figures within 2% of the first
+run's). The own check ``check-eco1-top-frozen`` (part of ``make
 eco1-checks``) stands in: it compares the ECO top's database, DEF and netlist
 and the lane's LEF with release 1.1's byte for byte. It passed, and it failed
 as it should when pointed at the top before its timing ECO::

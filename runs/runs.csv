@@ -88,5 +88,5 @@ make_signoff_5_top,arf_top,signoff,f9adb55 from synthesis on the views of make_s
 make_signoff_5_flat,both,flat,make_signoff_5_lane and make_signoff_5_top,15.5,0.0,7.0,,,,"0 misses in func and shift at SS and FF on SPEF copies with grounded coupling; map link +84.2 ps at SS"
 make_signoff_5_views,both,views,make_signoff_5 (f9adb55),,,,,,,"view-compare-lane and view-compare-top PASS at 4008 lane pins and 1680 top ports in func and shift at SS and FF; worst +1.8 ps for hold; 1525 s side by side; lane typical pair PASS at TT in a one-off comparison"
 eco_1_lane,arf_lane,signoff,d65a7f9 work tree; ECO 1 on the lane of make_signoff_5,10.7,0.0,5.3,,0,4150.0,"SIGNOFF PASS arf_lane_eco1 (29 passed) with --record; 3 cells added, 1 removed, 0 moved, 10 nets rerouted; LEF byte for byte release 1.1's; route 45 markers after pass 1, 0 after pass 2"
-eco_1_top,arf_top,signoff,d65a7f9 work tree; make_signoff_5 top with the eco_1_lane macro,13.2,0.0,8.7,,0,2905.5,"28 passed with --record; frozen stops on a start equal to the final layout and goals lack its figures, both listed as tool: rows (OPEN); database byte for byte release 1.1's"
+eco_1_top,arf_top,signoff,d65a7f9 work tree; make_signoff_5 top with the eco_1_lane macro,13.2,0.0,8.7,,0,2905.5,"28 passed with --record; frozen stops on a start equal to the final layout and goals lack its figures, both listed as tool: rows; a second whole run ended SIGNOFF OPEN with 29 passed and the record check passing; database byte for byte release 1.1's"
 eco_1_flat,both,flat,eco_1_lane and eco_1_top,15.5,0.0,7.0,,,,"0 misses in func and shift at SS and FF; map link +84.2 ps; view comparison PASS at 4008 lane pins and 1680 top ports, worst +1.8 ps for hold"
