@@ -230,10 +230,10 @@ between taps, 35 ps inside a lane and 20 ps for balancing the spine.
 
 The H-tree's nets are held to M6 and M7 by their global-route guides, which
 ``flow/arf_top/htree_guides.tcl`` rewrites after global routing: a via stack
-at each pin, M7 along columns and M6 along rows. On the routed top of
-the released top they ran 40.6 um on M6 and 253.8 um on M7, and 15.3 um on
-M2 to M5 in the drops to the buffer and lane pins, none longer than 3 um
-(``make check-top-routed``).
+at each pin, M7 along columns and M6 along rows. On the routed top of the
+release run ``make_signoff_5`` they ran 41.9 um on M6 and 254.4 um on M7, and
+14.8 um on M2 to M5 in the drops to the buffer and lane pins, none longer than
+3 um (``make check-top-routed``).
 
 Lane port budgets
 -----------------
@@ -501,19 +501,19 @@ complement of what was shifted in.
 ======================================  ===================  ======  ==========  ========
 chains                                  ports                clock   length      inverted
 ======================================  ===================  ======  ==========  ========
-lane ``k``, first and third chains      ``scan_in[4k]``,     core    892 each    no
+lane ``k``, first to third chains       ``scan_in[4k]`` to   core    909 each    yes
                                         ``scan_in[4k+2]``
-lane ``k``, second and fourth chains    ``scan_in[4k+1]``,   core    891 each    yes
-                                        ``scan_in[4k+3]``
+lane ``k``, fourth chain                ``scan_in[4k+3]``    core    908         no
 spine, first core chain                 ``scan_in[16]``      core    1,198       no
 spine, second core chain                ``scan_in[17]``      core    1,197       yes
 spine, fabric chain                     ``scan_in[18]``      hclk    106         no
 ======================================  ===================  ======  ==========  ========
 
 Each ``scan_out[n]`` ends the chain of ``scan_in[n]``, and ``k`` runs from 0
-to 3. The lengths are those that ``make scan-top`` shifted through all 19
-chains on the routed databases of the first sign-off pass, and they add up to
-every flip-flop of the block (3,566 a lane and 2,501 in the spine).
+to 3. The lane lengths are the chain record of the lane floorplan check in the
+release run ``make_signoff_5``, where ``make scan-top`` shifted all 19 chains
+of the routed block. They add up to every flip-flop of the block (3,635 a lane
+and 2,501 in the spine).
 
 Each spine core chain visits the flip-flops of one clock branch before it
 moves to the next, and each of the 28 links between branches carries an

@@ -293,6 +293,8 @@ framing error are counted in FRAMING_ERROR_COUNT and get no verdict:
 * An over-long packet has no ``tlast`` on beat 1. It is dropped, counted once,
   and all beats up to and including the next ``tlast`` are discarded.
 
+A runt is counted at its beat 0 and an over-long packet at its beat 1.
+
 Packet timing
 -------------
 
@@ -429,8 +431,10 @@ The source table holds 2,048 sources, two ways by 1,024 sets, in four banks of
 Way 0 is word bits ``[31:0]`` and way 1 is bits ``[63:32]``. Each way holds
 tag ``[31:16]``, stamp ``[15:10]`` and count ``[9:0]``.
 
-The decayed count of a way is ``count >> ((epoch - stamp) mod 64)``, and is 0
-when the shift is 10 or more. A packet updates its set as follows:
+A count decays by the number of epochs since its stamp. That number equals
+``(epoch - stamp) mod 64`` while the scrubber reaches the row within 64
+epochs, so the decayed count of a way is ``count >> ((epoch - stamp) mod 64)``,
+and is 0 when the shift is 10 or more. A packet updates its set as follows:
 
 1. It hits way 0 if that way's tag equals the packet's tag, otherwise way 1
    if its tag does. The hit
@@ -504,7 +508,13 @@ The scrubber rewrites one row at a time, decayed to the current epoch, using
 banks that the current packet does not use and idle slot pairs. It has no
 effect on any verdict, alarm or counter, and none on the order of results. A
 bank whose sweep takes more than 16 epochs sets its sticky sweep_late bit in
-LANE_STATUS.
+LANE_STATUS, at the 17th epoch boundary after the bank's last completed sweep.
+
+The bank that every packet uses is swept only in idle slot pairs. Decay is
+therefore exact up to the 400GbE line rate (595.2 Mpps, one idle slot pair in
+126), which sweeps that bank in about one epoch. At one packet per two cycles
+with no idle slot pair for 64 epochs, a row of that bank that no packet
+touches keeps its old count, and sweep_late reports the bank after 16 epochs.
 
 Register access
 ---------------
@@ -538,6 +548,8 @@ through ``arf_sync``. Its payload registers (address, data, direction and the
 returned read data) have no reset and load only while the request and the
 synchronised acknowledge are both low, on the side that owns them. A transfer
 is performed in the core domain once, with all of its fields, or not at all.
+A write takes effect in the core domain at one core edge between its address
+phase and its response.
 
 Register map
 ------------
@@ -766,7 +778,8 @@ A fabric reset during a bridge write never writes a register that was not
 addressed, nor one with the fields of two transfers mixed. The payload
 registers keep their contents through the reset and cannot load while a
 request is open, so the core domain performs the write once as it was issued,
-or not at all if the request had not yet been raised.
+or not at all if the request had not yet been raised. If it is performed, it
+takes effect before ``ahb_hresetn`` rises.
 
 Test and scan
 -------------
@@ -809,13 +822,16 @@ accept both.
    * - a set and an epoch boundary at one edge
      - the set wins, and that boundary is not counted
    * - a MAP_HOLD write near a set
-     - free, the set loads the old or the new hold
+     - free for sets from the write's address phase to its response, which
+       load the old or the new hold
    * - an EPOCH_PERIOD write near a boundary
      - free, the boundary falls at the old or the new period
    * - a comparator or threshold write during traffic
      - free for packets with L from 16 core cycles before the write's address
        phase to 16 core cycles after its response, and for the table entries
-       they update, the old value before that and the new value after
+       they update, the old value before that and the new value after. Each
+       packet takes all of its verdict fields and its table update from one
+       setting
    * - a counter, status, map or epoch read near an update
      - free for events registered from 16 core cycles before the read's
        address phase until its response, earlier events included and later

@@ -488,9 +488,9 @@ Sizes and budgets
 
 The size was set at the first synthesis and moved a little with the RTL and
 the synthesis settings up to the freeze. We plan from the frozen RTL, which
-gives 29,053 cells a lane at six comparators and 16,033 for the top's own
+gives 29,519 cells a lane at six comparators and 16,033 for the top's own
 cells (the spine and the port buffers), against 26,000 and 14,000 in the
-original estimate. The lane is therefore 12% over its estimate and the top's
+original estimate. The lane is therefore 14% over its estimate and the top's
 own logic 15% over. The record of the first synthesis traces the excess to
 the flip-flops, the window and verdict delay line, and the mapping without an
 ABC pass. We do not pad or cut function to reach the estimate.
@@ -498,19 +498,19 @@ ABC pass. We do not pad or cut function to reach the estimate.
 =======================  ===================  ==================  ==================
 item                     original estimate    first synthesis     frozen RTL
 =======================  ===================  ==================  ==================
-lane cells               about 26,000, N = 8  29,246, N = 6       29,053, N = 6
-lane flip-flops          about 3,500, N = 8   3,559               3,566
+lane cells               about 26,000, N = 8  29,246, N = 6       29,519, N = 6
+lane flip-flops          about 3,500, N = 8   3,559               3,635
 top's own cells          about 14,000         16,033              16,033
 top's own flip-flops     2,048 in the map     2,501               2,501
                          alone
-whole design             about 118,000        about 133,000       about 132,000
+whole design             about 118,000        about 133,000       about 134,000
 =======================  ===================  ==================  ==================
 
-The first synthesis column comes from that record. The cell counts of the
-frozen RTL are those that the sign-off runs ``arf_lane_signoff_2`` and
-``arf_top_signoff_1`` recorded for their synthesised netlists, and its
-flip-flop counts are the scan chain lengths of the routed lane and top. The
-whole design is 4 x 29,053 + 16,033 = 132,245 cells and 24 SRAMs.
+The first synthesis column comes from that record. The frozen RTL column is
+release 1.1's, from the release run ``make_signoff_5``: its cell counts are
+the synthesised netlists' and its flip-flop counts the scan chain lengths of
+the routed lane and top. The whole design is 4 x 29,519 + 16,033 = 134,109
+cells and 24 SRAMs.
 
 ==========================  ===========================================  ========================
 item                        figure                                       basis
