@@ -1,29 +1,29 @@
 {
   "top": "arf_top",
   "files": [
-    "rtl/arf_pkg.sv",
-    "rtl/arf_ahb_slave.sv",
-    "rtl/arf_bridge_core.sv",
-    "rtl/arf_bridge_fabric.sv",
-    "rtl/arf_clock_gate.sv",
-    "rtl/arf_comparator.sv",
-    "rtl/arf_dest_table.sv",
-    "rtl/arf_epoch_timer.sv",
-    "rtl/arf_lane.sv",
-    "rtl/arf_lane_regs.sv",
-    "rtl/arf_map.sv",
-    "rtl/arf_reset_ctrl.sv",
-    "rtl/arf_signature.sv",
-    "rtl/arf_source_table.sv",
-    "rtl/arf_spine.sv",
-    "rtl/arf_spine_regs.sv",
-    "rtl/arf_sram_256x64.sv",
-    "rtl/arf_sync.sv",
-    "rtl/arf_table_scrubber.sv",
-    "rtl/arf_table_sequencer.sv",
-    "rtl/arf_top.sv",
-    "rtl/arf_verdict.sv",
-    "rtl/arf_window.sv"
+    "build/r12/src/rtl/arf_pkg.sv",
+    "build/r12/src/rtl/arf_ahb_slave.sv",
+    "build/r12/src/rtl/arf_bridge_core.sv",
+    "build/r12/src/rtl/arf_bridge_fabric.sv",
+    "build/r12/src/rtl/arf_clock_gate.sv",
+    "build/r12/src/rtl/arf_comparator.sv",
+    "build/r12/src/rtl/arf_dest_table.sv",
+    "build/r12/src/rtl/arf_epoch_timer.sv",
+    "build/r12/src/rtl/arf_lane.sv",
+    "build/r12/src/rtl/arf_lane_regs.sv",
+    "build/r12/src/rtl/arf_map.sv",
+    "build/r12/src/rtl/arf_reset_ctrl.sv",
+    "build/r12/src/rtl/arf_signature.sv",
+    "build/r12/src/rtl/arf_source_table.sv",
+    "build/r12/src/rtl/arf_spine.sv",
+    "build/r12/src/rtl/arf_spine_regs.sv",
+    "build/r12/src/rtl/arf_sram_256x64.sv",
+    "build/r12/src/rtl/arf_sync.sv",
+    "build/r12/src/rtl/arf_table_scrubber.sv",
+    "build/r12/src/rtl/arf_table_sequencer.sv",
+    "build/r12/src/rtl/arf_top.sv",
+    "build/r12/src/rtl/arf_verdict.sv",
+    "build/r12/src/rtl/arf_window.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,34 +53,34 @@
   "bench": {
     "top": "arf_tb",
     "files": [
-      "tb/arf_tb_pkg.sv",
-      "tb/arf_ahb_master.sv",
-      "tb/arf_stream_driver.sv",
-      "tb/arf_model.sv",
-      "tb/arf_tb.sv"
+      "build/r12/src/tb/arf_tb_pkg.sv",
+      "build/r12/src/tb/arf_ahb_master.sv",
+      "build/r12/src/tb/arf_stream_driver.sv",
+      "build/r12/src/tb/arf_model.sv",
+      "build/r12/src/tb/arf_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/r12/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=tables",
-      "+test=framing",
-      "+test=signature",
-      "+test=map",
-      "+test=flags",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_sweep +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +case_dir=build/r12/src/tests/cases",
+      "+test=tables +case_dir=build/r12/src/tests/cases",
+      "+test=framing +case_dir=build/r12/src/tests/cases",
+      "+test=signature +case_dir=build/r12/src/tests/cases",
+      "+test=map +case_dir=build/r12/src/tests/cases",
+      "+test=flags +case_dir=build/r12/src/tests/cases",
+      "+test=registers +case_dir=build/r12/src/tests/cases",
+      "+test=core_reset +case_dir=build/r12/src/tests/cases",
+      "+test=fabric_reset +case_dir=build/r12/src/tests/cases",
+      "+test=reset_sweep +seed=1 +case_dir=build/r12/src/tests/cases",
+      "+test=random +seed=1 +case_dir=build/r12/src/tests/cases",
+      "+test=random +seed=2 +case_dir=build/r12/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/arf_model.py",
+  "model": "build/r12/src/model/arf_model.py",
   "macros": [
     "arf_lane",
     "fakeram_256x64"

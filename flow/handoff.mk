@@ -3,28 +3,14 @@
 # sign-off runs. The targets name no flow stage as a prerequisite and never start the flows: they check their
 # inputs and stop where one is missing.
 
-# Release 1.2, functional ECO 1 on release 1.1, is handed off by default, and HANDOFF_RELEASE=1.1 hands off
-# release 1.1 from the same build.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF              ?= build/handoff_1.1
+HANDOFF              ?= build/handoff
 HANDOFF_LANE_RESULTS ?= $(LANE_FINAL)
 HANDOFF_LANE_VIEWS   ?= $(LANE_VIEWS)
 HANDOFF_LANE_SIGNOFF ?= build/signoff/arf_lane
 HANDOFF_TOP_RESULTS  ?= $(TOP_FINAL)
 HANDOFF_TOP_SIGNOFF  ?= build/signoff/arf_top
 HANDOFF_TOP_VIEWS    ?= $(TOP_VIEWS)
-HANDOFF_DESIGN        = release 1.1
-else
-HANDOFF              ?= build/handoff
-HANDOFF_LANE_RESULTS ?= $(ECO1_LANE_FINAL)
-HANDOFF_LANE_VIEWS   ?= $(ECO1_LANE_VIEWS)
-HANDOFF_LANE_SIGNOFF ?= build/signoff/arf_lane_eco1
-HANDOFF_TOP_RESULTS  ?= $(ECO1_TOP_FINAL)
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/arf_top_eco1
-HANDOFF_TOP_VIEWS    ?= $(ECO1_TOP_VIEWS)
-HANDOFF_DESIGN        = release 1.2, functional ECO 1 on release 1.1 (sign-off configurations arf_lane_eco1 and arf_top_eco1)
-endif
+HANDOFF_DESIGN        = release 1.2
 HANDOFF_CORES        ?= 2
 HANDOFF_UNANNOTATED_MAX ?= 0
 HANDOFF_WORK          = $(HANDOFF)/work

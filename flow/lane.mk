@@ -26,7 +26,7 @@ LANE_OPENROAD = openroad -exit -no_init -no_splash -threads $(LANE_CORES)
 # database before it, so a stage never synthesises again with the later stages' cell list.
 lane-force:
 
-$(LANE_RESULTS)/1_synth.odb: lane-force
+$(LANE_RESULTS)/1_synth.odb: lane-force $(RELEASE_SRC)/stamp
 	$(LANE_MAKE) DONT_USE_CELLS='$(LANE_DONT_USE) *_ASAP7_75t_SL' synth
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb
@@ -59,19 +59,21 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 # A flow variant of its own starts from the finished lane and its extraction. Hold buffers that keep
 # HOLD_SLACK_MARGIN at both corners without their delay come out, hold buffers on paths still short of setup
 # take shorter delay cells where that margin allows, paths short of LANE_ECO_HOLD_MARGIN get delay
-# cells where LANE_ECO_SETUP_MARGIN allows, and the changed nets are routed again. Views, checks and sign-off
+# cells where LANE_ECO_SETUP_MARGIN allows, registers over the clock slew limit get a buffer of their own,
+# and the changed nets are routed again. Views, checks and sign-off
 # read this variant.
 LANE_ECO_ROUTE_ITERATIONS ?= 20
 LANE_ECO_HOLD_MARGIN ?= 6
 LANE_ECO_SETUP_MARGIN ?= 10
 LANE_ECO_SLEW_MARGIN ?= 5
+LANE_ECO_CLOCK_SLEW ?= 60
 LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco
 
 $(LANE_FINAL)/6_final.gds: $(LANE_RESULTS)/6_final.gds flow/scripts/timing_eco.tcl flow/constraints/arf_lane.sdc
 	mkdir -p $(LANE_FINAL)
 	$(LANE_ECO_FLOW) ECO_SOURCE=$(LANE_RESULTS) ECO_SDC=$(CURDIR)/flow/constraints/arf_lane.sdc \
 		ECO_REMOVE_HOLD_BUFFERS=1 ECO_HOLD_REPAIR=1 ECO_SHORTEN_FOR_SETUP=1 ECO_REROUTE_NEIGHBOURS=0 ECO_CELL_PADDING=0 ECO_SPLIT_WIRES=0 ECO_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS) \
-		ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) \
+		ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(LANE_ECO_CLOCK_SLEW) \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco
 	cp $(LANE_FINAL)/6_1_fill.sdc $(LANE_FINAL)/6_final.sdc
 	$(LANE_ECO_FLOW) do-6_report do-gds

@@ -15,7 +15,7 @@ TOP_PICTURE = klayout -b -r flow/scripts/layout_image.py -rd table=$(TOP_REPORTS
 .PHONY: top-synth top-floorplan top-power-sources top-place top-reports top-cts top-grt top-route top-final top-eco \
 	top-merge top-refinish top-route-picture top-route-reports top-early top-signoff top-clean
 
-top-synth:
+top-synth: $(RELEASE_SRC)/stamp
 	$(TOP_FLOW) synth
 
 # The lanes are hardened first. Their abstract and timing views come from lane.mk.
@@ -89,13 +89,14 @@ TOP_ECO_HOLD_REPAIR ?= 0
 TOP_ECO_HOLD_MARGIN ?= 6
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_SLEW_MARGIN ?= 5
+TOP_ECO_CLOCK_SLEW ?= 60
 TOP_ECO_ROUTE_ITERATIONS ?= 20
 
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/timing_eco.tcl flow/constraints/arf_top_func.sdc
 	mkdir -p $(TOP_FINAL)
 	$(TOP_ECO_FLOW) ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) ECO_SDC=$(CURDIR)/flow/constraints/arf_top_func.sdc \
 		ECO_REMOVE_HOLD_BUFFERS=0 ECO_SHORTEN_FOR_SETUP=0 ECO_HOLD_REPAIR=$(TOP_ECO_HOLD_REPAIR) ECO_REROUTE_NEIGHBOURS=0 ECO_CELL_PADDING=0 ECO_SPLIT_WIRES=1 ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
-		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+		ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
 		run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
 	$(TOP_ECO_FLOW) do-6_report do-gds

@@ -479,6 +479,70 @@ if {$split} {
 puts "drivers over the slew limit less its margin: [llength [slew_drivers]]"
 set_max_transition $kit_slew_limit [current_design]
 
+# CLOCK SINKS
+# The tree builder can leave a register on a trunk net beside the leaf buffers that it feeds. On the release
+# 1.2 lane one such register sat 30 um from its BUFx12f driver and read 77 ps of clock slew at TT in sign-off,
+# against 60 ps. Registers over ECO_CLOCK_SLEW less ECO_SLEW_MARGIN at either corner take a buffer at their
+# centre, which drives them as a leaf buffer would. An empty ECO_CLOCK_SLEW skips the step.
+proc slow_clock_pins {target} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $target} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set clock_added 0
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  set clock_target [expr {$::env(ECO_CLOCK_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set clock_buffer [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+  set slow_pins [dict create]
+  set slow_nets [dict create]
+  foreach pin [slow_clock_pins $clock_target] {
+    set net [get_nets -of_objects $pin]
+    dict lappend slow_pins [get_full_name $net] $pin
+    dict set slow_nets [get_full_name $net] $net
+  }
+  dict for {net_name pins} $slow_pins {
+    set x_sum 0
+    set y_sum 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+      puts [format "clock sink: %s at %.1f ps on %s" [get_full_name $pin] [get_property $pin slew_max] $net_name]
+    }
+    set x [expr {double($x_sum) / [llength $pins] / $dbu}]
+    set y [expr {double($y_sum) / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell $clock_buffer -net [dict get $slow_nets $net_name] -load_pins $pins \
+      -buffer_name clock_sink -net_name clock_sink_net -location [list $x $y]
+    incr clock_added
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_sink* [lindex [split [$inst getName] /] end]]} {
+      lappend resized $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+  if {$clock_added} {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $source/6_final.spef
+    }
+  }
+  puts [format "clock sink buffers: %d, register clock pins still over %.0f ps: %d" $clock_added $clock_target \
+    [llength [slow_clock_pins $clock_target]]]
+}
+
 # HOLD REPAIR
 # Each path still short of hold gets a delay cell in front of the last pin on it whose setup slack takes the
 # cell's delay at SS and the margin, so the delay reaches no endpoint that has no room for it, and short paths
@@ -731,7 +795,9 @@ foreach inst $added {
   }]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    # A clock sink buffer's nets are the only clock nets that the repair changes.
+    set clock_sink [string match clock_sink* [lindex [split [$inst getName] /] end]]
+    if {$net eq "NULL" || ([$net getSigType] ne "SIGNAL" && !($clock_sink && [$net getSigType] eq "CLOCK"))} {
       continue
     }
     set guides [concat [net_guides $net] $cell_guides]
