@@ -8,35 +8,38 @@ column that holds the AHB-Lite slave, the epoch timer and the mitigation map.
 The chip sees the ports given in the interface specification, a 1.2 GHz core
 clock, a 500 MHz fabric clock and a power grid that ends in M9 straps.
 
-Release 1.1 (commit f9adb55) is signed off at both levels. Sizes below come
-from the frozen floorplan, and measured figures come from the release run
-``make_signoff_5``, a ``make signoff`` from an empty build on that commit,
-unless another run is named. Release 1.0 (commit affe1c4, release run
-``make_signoff_3``) had the same lane and the same floorplan, and older
-timing views (review row R-16).
+Sizes below come from the frozen floorplan, and measured figures of release
+1.2 come from ``make_signoff_6``, a ``make signoff`` of the work tree on
+commit 2ba6800, unless another run is named. Release 1.1 (commit f9adb55) was
+signed off by the release run ``make_signoff_5``, a ``make signoff`` from an
+empty build, and release 1.0 (commit affe1c4, ``make_signoff_3``) had the
+same lane and floorplan with older timing views (review row R-16).
 
 Release 1.2
 -----------
 
-Release 1.2 is functional ECO 1 on release 1.1: one entry of the action
-table changes from mark to drop (interface specification, "Verdict"). It was
-made on release 1.1's routed lane by three new cells and one removed, with
-ten nets routed again, and the top keeps release 1.1's database, netlist and
-parasitics with the new lane as its macro (``runs/eco_1.rst``). Its release
-run is still to come. For chip integration:
+Release 1.2 changes the lane's logic in three places (interface
+specification, "Verdict" and "Requests that meet", and the block
+specification's scrubber). A reflector-port packet to a mapped, flagged
+destination is dropped where release 1.1 marked it, each packet takes one
+setting of a comparator's control word written during traffic, and the
+scrubber reaches every free bank while the packets hold one. The lane was
+built again from synthesis with release 1.1's floorplan, pins, constraints
+and flow, and the top again on its views (``runs/eco_2.rst``). For chip
+integration:
 
 ==========================  ==================================================
 view                        change from release 1.1
 ==========================  ==================================================
-lane GDS                    new (the ECO's cells and wires)
-lane LEF                    none, byte for byte
-lane Liberty                new; 803 to 810 numbers of each view moved, by
-                            at most 1.42 ps
-lane netlist                new cells inside; ports and their order unchanged
-top GDS                     merged again with the new lane
-top database, netlist, DEF  none, byte for byte
-top Liberty                 written again from the new lane views
+lane GDS, netlist           new layout; same outline, ports and supply pins
+lane LEF                    new, from the new layout; same outline and pin
+                            names
+lane Liberty                new, written the same way (max and min views at
+                            SS, TT and FF)
+top GDS, netlist, SPEF      new; rebuilt from synthesis on the new lane views
+top Liberty                 new, written the same way (SS and FF)
 SDC                         none; no constraint file changed
+scan chains                 same ports; the lane's chains are longer (below)
 ==========================  ==================================================
 
 Outline and pins
@@ -197,32 +200,39 @@ tap to any register or SRAM, which leaves 40 ps.
      - run
    * - pin to each tap
      - 250 ps
-     - 167.8 to 169.9 ps, routed
+     - 169.1 to 170.0 ps, routed
      - ``make check-top-routed``
    * - spine register mean against its target
      - within 10 ps
-     - 378.7 ps against 388.0 ps, placement parasitics
+     - 393.4 ps against 394.4 ps, placement parasitics
      - the top's clock tree stage
    * - tap to the latest register
      - 300 ps
-     - 263.1 ps, routed lane alone
+     - 298.6 ps, routed lane alone
      - ``make check-lane-routed``
    * - pin to the latest register
      - 590 ps
-     - 440.3 ps, routed, both levels
+     - 465.9 ps, routed, both levels
      - ``make check-top-routed``
    * - spread of the four taps
      - 15 ps
-     - 2.1 ps at SS, 1.9 ps at FF
+     - 0.9 ps at SS, 0.7 ps at FF
      - ``make check-top-routed``
    * - skew across the core domain
      - 100 ps
-     - 86.8 ps at SS, 67.5 ps at FF
+     - 94.0 ps at SS, 87.2 ps at FF
      - ``make check-top-routed``
    * - spread in one lane, SRAM pins included
      - 65 ps
-     - 48.8 ps at SS, 42.7 ps at FF
+     - 86.3 ps at SS, 70.8 ps at FF (missed)
      - ``make check-lane-routed``
+
+Release 1.2's lane misses its 65 ps share. Its tree left one register on a
+level-1 net, clocked at 212.3 ps at SS, and seven leaf buffers 45 to 69 um
+from the level-1 buffer that drives them, whose 210 or so registers are
+clocked up to 298.6 ps. Release 1.1's lane spread 48.8 ps at SS. The core
+domain as a whole stays within its 100 ps, because the spine is balanced to
+the lanes' mean register arrival (``runs/make_signoff_6.rst``).
 
 The skew figures include the 24 SRAM clock pins, which are clocked about 30 ps
 ahead of their registers. The 100 ps is split as 30 ps of SRAM advance, 15 ps
@@ -231,9 +241,9 @@ between taps, 35 ps inside a lane and 20 ps for balancing the spine.
 The H-tree's nets are held to M6 and M7 by their global-route guides, which
 ``flow/arf_top/htree_guides.tcl`` rewrites after global routing: a via stack
 at each pin, M7 along columns and M6 along rows. On the routed top of the
-release run ``make_signoff_5`` they ran 41.9 um on M6 and 254.4 um on M7, and
-14.8 um on M2 to M5 in the drops to the buffer and lane pins, none longer than
-3 um (``make check-top-routed``).
+run ``make_signoff_6`` they ran 40.5 um on M6 and 254.1 um on M7, and 15.0 um
+on M2 to M5 in the drops to the buffer and lane pins, none longer than 3 um
+(``make check-top-routed``).
 
 Lane port budgets
 -----------------
@@ -401,15 +411,16 @@ setup on the min view. Those two checks are optimistic at the lane outputs,
 and the same checks on the other view of the corner are the ones that count.
 ``make view-compare`` compares each corner's pair with flat timing at every
 lane pin and at every port of the top, and fails on any pin whose view slack
-exceeds the flat one by more than 2 ps. On the release run of
-release 1.1, ``make_signoff_5``, both comparisons passed in func and shift at SS
-and FF, as on the recorded run ``make_signoff_4``; the views were at most 1.8 ps
-optimistic for hold (the top's outputs at FF) and pessimistic for setup at
-every pin (``runs/make_signoff_5.rst``, ``runs/view_compare_2.rst``). The
-lane's typical pair passed the same comparison at TT once, outside
-``make signoff``, on that build's inputs. The views carry no
-``max_capacitance`` on their outputs (review row R-23); on that build no
-lane output driver exceeded its limit with the top's load.
+exceeds the flat one by more than 2 ps. In ``make_signoff_6`` both
+comparisons passed in func and shift at SS and FF, as in release 1.1's
+release run ``make_signoff_5``. The views were at most 1.8 ps optimistic for
+hold (the top's outputs at FF) and pessimistic for setup at every pin
+(``runs/make_signoff_6.rst``, ``runs/view_compare_2.rst``). Release 1.1's
+lane typical pair passed the same comparison at TT once, outside ``make
+signoff``; release 1.2's was not compared. The views carry no
+``max_capacitance`` on their outputs (review row R-23). On release 1.1's
+build no lane output driver exceeded its limit with the top's load, and
+release 1.2's was not checked that way.
 
 Power
 -----
@@ -501,19 +512,19 @@ complement of what was shifted in.
 ======================================  ===================  ======  ==========  ========
 chains                                  ports                clock   length      inverted
 ======================================  ===================  ======  ==========  ========
-lane ``k``, first to third chains       ``scan_in[4k]`` to   core    909 each    yes
-                                        ``scan_in[4k+2]``
-lane ``k``, fourth chain                ``scan_in[4k+3]``    core    908         no
+lane ``k``, first chain                 ``scan_in[4k]``      core    917         yes
+lane ``k``, second to fourth chains     ``scan_in[4k+1]`` to core    916 each    no
+                                        ``scan_in[4k+3]``
 spine, first core chain                 ``scan_in[16]``      core    1,198       no
 spine, second core chain                ``scan_in[17]``      core    1,197       yes
 spine, fabric chain                     ``scan_in[18]``      hclk    106         no
 ======================================  ===================  ======  ==========  ========
 
 Each ``scan_out[n]`` ends the chain of ``scan_in[n]``, and ``k`` runs from 0
-to 3. The lane lengths are the chain record of the lane floorplan check in the
-release run ``make_signoff_5``, where ``make scan-top`` shifted all 19 chains
-of the routed block. They add up to every flip-flop of the block (3,635 a lane
-and 2,501 in the spine).
+to 3. The lane lengths are the chain record of the lane floorplan check in
+``make_signoff_6``, where ``make scan-top`` shifted all 19 chains of the
+routed block. They add up to every flip-flop of the block (3,665 a lane and
+2,501 in the spine).
 
 Each spine core chain visits the flip-flops of one clock branch before it
 moves to the next, and each of the 28 links between branches carries an
@@ -612,8 +623,9 @@ step's comparison with flat timing of both levels' netlists (step
 ``rx*`` 50 ps, ``ahb_*`` 100 ps, ``core_rst_n`` 200 ps, ``scan_*`` and
 ``test_mode`` 250 ps.
 
-The lane's LEF and Liberty are the views that the top was built on. In the
-release run the top was placed, routed and signed off on the lane views
+The lane's LEF and Liberty are the views that the top was built on. In
+``make_signoff_6``, as in the release runs, the top was placed, routed and
+signed off on the lane views
 written from the lane's ECO database in the same build, and merged with that
 lane's GDS (closure finding R-6).
 

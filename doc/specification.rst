@@ -127,7 +127,8 @@ the same bypass as a packet. Because right shifts compose, a scrubbed row
 gives the same later results as an untouched one.
 
 The worst case is traffic that sends all packets to one bank, which leaves
-that bank only the idle slot pairs. A minimum 400GbE frame occupies 84 bytes
+that bank only the idle slot pairs. The other banks of that table are taken
+in turn in the busy slot pairs. A minimum 400GbE frame occupies 84 bytes
 on the wire, which gives a line rate of 595.2 Mpps against the lane's
 600 Mpps. One
 slot pair in 126 is therefore idle (1 - 595.2 / 600 = 1/126), and 256 rows
@@ -491,26 +492,26 @@ the synthesis settings up to the freeze. We plan from the frozen RTL, which
 gives 29,519 cells a lane at six comparators and 16,033 for the top's own
 cells (the spine and the port buffers), against 26,000 and 14,000 in the
 original estimate. The lane is therefore 14% over its estimate and the top's
-own logic 15% over. The record of the first synthesis traces the excess to
+own logic 15% over. Release 1.2's patches take the lane to 29,182 cells. The record of the first synthesis traces the excess to
 the flip-flops, the window and verdict delay line, and the mapping without an
 ABC pass. We do not pad or cut function to reach the estimate.
 
-=======================  ===================  ==================  ==================
-item                     original estimate    first synthesis     frozen RTL
-=======================  ===================  ==================  ==================
-lane cells               about 26,000, N = 8  29,246, N = 6       29,519, N = 6
-lane flip-flops          about 3,500, N = 8   3,559               3,635
-top's own cells          about 14,000         16,033              16,033
-top's own flip-flops     2,048 in the map     2,501               2,501
+=======================  ===================  ==================  ==================  ==================
+item                     original estimate    first synthesis     frozen RTL          release 1.2
+=======================  ===================  ==================  ==================  ==================
+lane cells               about 26,000, N = 8  29,246, N = 6       29,519, N = 6       29,182, N = 6
+lane flip-flops          about 3,500, N = 8   3,559               3,635               3,665
+top's own cells          about 14,000         16,033              16,033              16,033
+top's own flip-flops     2,048 in the map     2,501               2,501               2,501
                          alone
-whole design             about 118,000        about 133,000       about 134,000
-=======================  ===================  ==================  ==================
+whole design             about 118,000        about 133,000       about 134,000       about 133,000
+=======================  ===================  ==================  ==================  ==================
 
 The first synthesis column comes from that record. The frozen RTL column is
-release 1.1's, from the release run ``make_signoff_5``: its cell counts are
-the synthesised netlists' and its flip-flop counts the scan chain lengths of
-the routed lane and top. The whole design is 4 x 29,519 + 16,033 = 134,109
-cells and 24 SRAMs.
+release 1.1's, from the release run ``make_signoff_5``, and the release 1.2
+column comes from ``make_signoff_6``. Cell counts are the synthesised
+netlists' and flip-flop counts the scan chain lengths of the routed lane and
+top. Release 1.2 is 4 x 29,182 + 16,033 = 132,761 cells and 24 SRAMs.
 
 ==========================  ===========================================  ========================
 item                        figure                                       basis

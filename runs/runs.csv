@@ -90,3 +90,9 @@ make_signoff_5_views,both,views,make_signoff_5 (f9adb55),,,,,,,"view-compare-lan
 eco_1_lane,arf_lane,signoff,d65a7f9 work tree; ECO 1 on the lane of make_signoff_5,10.7,0.0,5.3,,0,4150.0,"SIGNOFF PASS arf_lane_eco1 (29 passed) with --record; 3 cells added, 1 removed, 0 moved, 10 nets rerouted; LEF byte for byte release 1.1's; route 45 markers after pass 1, 0 after pass 2"
 eco_1_top,arf_top,signoff,d65a7f9 work tree; make_signoff_5 top with the eco_1_lane macro,13.2,0.0,8.7,,0,2905.5,"28 passed with --record; frozen stops on a start equal to the final layout and goals lack its figures, both listed as tool: rows; a second whole run ended SIGNOFF OPEN with 29 passed and the record check passing; database byte for byte release 1.1's"
 eco_1_flat,both,flat,eco_1_lane and eco_1_top,15.5,0.0,7.0,,,,"0 misses in func and shift at SS and FF; map link +84.2 ps; view comparison PASS at 4008 lane pins and 1680 top ports, worst +1.8 ps for hold"
+eco_2_lane_grt,arf_lane,grt,release 1.2 sources (rtl with eco1 and eco2 patches) on the flow of 2ba6800,5.7,0.0,-16.3,0,,,"lane from synthesis: 29182 cells and 3665 flip-flops; starting utilisation 54.7%; global route with no overflow"
+eco_2_lane_eco,arf_lane,eco,release 1.2 sources on the flow of 2ba6800,10.5,0.0,6.0,,0,4185.1,"timing ECO on the routed lane: 632 hold buffers removed, 130 flavour swaps, 1 clock sink buffer (match of comparator 0 at 85.0 ps clock slew), 447 delay cells, 1353 nets rerouted with no marker; flow extraction"
+make_signoff_6_lane,arf_lane,signoff,2ba6800 work tree with --record,11.6,0.0,6.1,,0,4185.1,"SIGNOFF PASS (28 passed); clock slew 41.5 ps at TT; check-lane-routed FAIL: spread 86.3 ps at SS and 70.8 ps at FF against the 65 ps lane share"
+make_signoff_6_top,arf_top,signoff,2ba6800 work tree with --record; top from synthesis on the views of make_signoff_6_lane,19.0,0.0,7.9,,0,2901.2,"SIGNOFF PASS (29 passed) at five corners; 22 flavour swaps in the top ECO; check-top-routed PASS by hand: skew 94.0 ps at SS, taps 0.9 ps apart; scan-top 19 of 19"
+make_signoff_6_flat,both,flat,make_signoff_6_lane and make_signoff_6_top,18.6,0.0,3.0,,,,"0 misses in func and shift at SS and FF; hold +6.1 ps at FF in func and +3.0 ps in shift; map link +108.3 ps at SS"
+make_signoff_6_views,both,views,make_signoff_6 (2ba6800 work tree),,,,,,,"view-compare-lane and view-compare-top PASS at 4008 lane pins and 1680 top ports in func and shift at SS and FF; worst +1.8 ps for hold; 1829 s side by side; make signoff FAIL on the checks step only (lane clock spread 86.3 ps against 65)"

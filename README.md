@@ -7,67 +7,73 @@ per packet. It is built in ASAP7 at 1.2 GHz as a top level (`arf_top`) holding f
 partition (`arf_lane`, six 256x64 SRAMs each) around a spine with an AHB-Lite slave, an epoch timer and a 512-entry
 mitigation map.
 
-Release 1.1 is commit f9adb55. The design is signed off: `make signoff SIGNOFF_FLAGS=--release` from an empty
-`build/` on that commit ended SIGNOFF PASS at `arf_lane` and `arf_top`, and every one of the project's own steps
-passed, the comparison of both levels' timing views with flat timing included (`runs/make_signoff_5.rst`). The
-hand-off was written from that build with `make handoff`. Release 1.0 is commit affe1c4 (`runs/make_signoff_3.rst`)
-and stays buildable from it; release 1.1 replaces its timing views, which were optimistic for hold (R-16).
+Release 1.2 is the design at this commit: release 1.1's frozen RTL with the patches of two functional ECOs, and both
+levels built again from synthesis. `make signoff SIGNOFF_FLAGS=--record` on the work tree (`make_signoff_6`,
+`runs/make_signoff_6.rst`) ended SIGNOFF PASS at `arf_lane` and `arf_top`, and every one of the project's own steps
+passed except the routed clock check: the lane's own clock spread is 86.3 ps at SS against its 65 ps share of the
+skew budget, although the core domain as a whole stays at 94.0 ps against 100 ps. That check fails `make signoff`,
+and no release run from an empty `build/` has been made, so release 1.2 is not yet released.
 
-Release 1.2 is in progress: functional ECO 1 (`runs/eco_1.rst`) changes one entry of the action table on release
-1.1's routed lane, and its own sign-off configurations are run by `make signoff` beside release 1.1's. Its release
-run is still to come, so release 1.1 is the signed-off design.
+Release 1.1 is commit f9adb55. `make signoff SIGNOFF_FLAGS=--release` from an empty `build/` on that commit ended
+SIGNOFF PASS at both levels with every own step passing (`runs/make_signoff_5.rst`), and it is the signed-off
+design. Release 1.0 is commit affe1c4 (`runs/make_signoff_3.rst`); release 1.1 replaced its timing views, which
+were optimistic for hold (R-16).
 
 | release | commit | behaviour | signed off by |
 |---|---|---|---|
 | 1.0 | affe1c4 | drops on `map_hit & (sig_hit \| (port_hit & src_heavy))` | `make_signoff_3` |
 | 1.1 | f9adb55 | as 1.0; new timing views of both levels | `make_signoff_5` |
-| 1.2 | not yet released | also drops a reflector-port packet to a mapped, flagged destination, which 1.0 and 1.1 mark (ECO 1 on 1.1's lane) | work-tree runs only (`runs/eco_1.rst`); release run to come |
+| 1.2 | not yet released | also drops a reflector-port packet to a mapped, flagged destination (ECO 1); one comparator setting per packet and a scrubber that reaches every free bank (ECO 2) | `make_signoff_6` on the work tree: both levels SIGNOFF PASS, the lane's clock spread share missed |
 
-<img src="runs/arf_top_route.png" alt="Routed top level" width="360">
+<img src="runs/arf_top_route.png" alt="Routed top level" width="360"> <img src="runs/arf_lane_route.png" alt="Routed lane" width="300">
 
-*The routed top (258.336 x 257.04 um) of `make_signoff_5`: the flow's own routing picture, scaled by
-`make top-route-picture`. The four lanes are the pink blocks, and the spine, the channel and the edge strips carry the
-top's cells and wires. The top's timing ECO swapped 36 cells to a faster flavour and changed no wire.*
+*The routed top (258.336 x 257.04 um) and lane (108.432 x 111.24 um) of `make_signoff_6`: the flow's own routing
+pictures, scaled by `make top-route-picture` and `make lane-route-picture`. The four lanes are the pink blocks of the
+top, whose spine, channel and edge strips carry the top's cells and wires. In the lane the six SRAMs stand in two
+rows of three, with the logic around them. The top's timing ECO swapped 22 cells to a faster flavour and changed no
+wire.*
 
 ## Targets and results
 
-Every figure comes from the release run `make_signoff_5` on commit f9adb55: the lane's and the top's `signoff run`,
-the routed checks (`make checks`), the scan flushes, flat timing on both levels' sign-off netlists and extraction, and
-the view comparison. The recorded run before it (`make_signoff_4`) gave the same figures. The SRAM has a typical
-timing view only, so every timing figure that involves it rests on that view with a 10% derate.
+Every figure comes from `make_signoff_6` on the work tree at commit 2ba6800: the lane's and the top's `signoff run`,
+the routed checks (the lane's at FF and its layout check run by hand after the step stopped), the scan flushes,
+flat timing on both levels' sign-off netlists and extraction, and the view comparison. The SRAM has a typical timing
+view only, so every timing figure that involves it rests on that view with a 10% derate.
 
 | target | limit | measured |
 |---|---|---|
 | throughput per lane | at least 600 Mpps (595 Mpps line rate) | 600.02 Mpps (bench `test=workload`) |
 | latency, last beat to verdict | at most 11 cycles | 9 cycles |
 | lane setup at SS, 1.2 GHz, 5% OCV | 0 ps | +11.6 ps, on a map pin |
-| lane hold at SS and FF | 0 ps | +5.3 ps at FF |
-| top setup at SS (lanes as timing views) | 0 ps | +13.2 ps |
-| top hold, func and shift | 0 ps | +10.2 ps at FF in func, +8.7 ps in shift; +36.4 ps at SS on the min views |
-| flat setup at SS, both levels | 0 ps | +15.5 ps in func; the map link +84.2 ps |
-| flat hold, both levels | 0 ps | +19.1 ps at SS, +7.0 ps at FF, in func and shift |
-| lane cells | about 26,000 (limit 52,000) | 29,519 in synthesis |
+| lane hold at SS and FF | 0 ps | +6.1 ps at FF |
+| top setup at SS (lanes as timing views) | 0 ps | +19.0 ps |
+| top hold, func and shift | 0 ps | +9.8 ps at FF in func, +7.9 ps in shift; +23.0 ps at SS on the min views |
+| flat setup at SS, both levels | 0 ps | +18.6 ps in func; the map link +108.3 ps |
+| flat hold, both levels | 0 ps | +17.8 ps at SS in func and shift; +6.1 ps at FF in func, +3.0 ps in shift |
+| lane cells | about 26,000 (limit 52,000) | 29,182 in synthesis |
 | top's own cells | about 14,000 (limit 28,000) | 16,033 in synthesis |
 | lane starting utilisation | 54% | 54.7% |
 | channel between partitions | at most 12 um | 11.88 um |
-| SLVT share | at most 28% of cells | lane 0.62%, top 0% |
-| hold buffers | under 10% of cell area | lane 6.04%, top 3.56% |
-| tap arrivals | within 15 ps | 2.1 ps at SS, 1.9 ps at FF |
-| insertion delay | at most 590 ps | 440.3 ps at SS; 263.1 ps inside the lane |
-| core-domain skew | at most 100 ps | 86.8 ps at SS, 67.5 ps at FF, SRAM pins included; lane alone 48.8 ps |
-| H-tree layers | M6 and M7 only | M6 41.9 um, M7 254.4 um, drops to the pins only |
-| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.62% VDD, 0.54% VSS; top 1.09% VDD, 0.82% VSS |
+| SLVT share | at most 28% of cells | lane 0.69%, top 0% |
+| hold buffers | under 10% of cell area | lane 6.66%, top 3.86% |
+| tap arrivals | within 15 ps | 0.9 ps at SS, 0.7 ps at FF |
+| insertion delay | at most 590 ps | 465.9 ps at SS; 298.6 ps inside the lane (its share 300 ps) |
+| core-domain skew | at most 100 ps | 94.0 ps at SS, 87.2 ps at FF, SRAM pins included |
+| lane clock spread | its 65 ps share of the skew | **86.3 ps at SS, 70.8 ps at FF: missed** |
+| H-tree layers | M6 and M7 only | M6 40.5 um, M7 254.1 um, drops to the pins only |
+| static IR drop | at most 3% per rail (top 2%, lane 1%) | lane 0.56% VDD, 0.54% VSS; top 1.09% VDD, 0.82% VSS |
 | detailed route markers | none | lane 0, top 0 |
 | DRC and LVS | clean | lane and top pass |
-| mutants | 85% of 30 and 70% of 20 | lane 93% and 80%, top 90% and 85% |
-| coverage | 90% lines and branches | lane 98.8% and 97.9%, top 99.5% and 98.6% |
+| mutants | 85% of 30 and 70% of 20 | lane 93% and 80%, top 87% and 85% |
+| coverage | 90% lines and branches | lane 98.8% and 98.0%, top 99.5% and 98.6% |
 | scan chains | 4 per lane, 3 in the spine | 19 of 19 chains flushed on the routed netlists |
 | timing views against flat timing | none optimistic by more than 2 ps | every lane pin and top port in func and shift at SS and FF; worst +1.8 ps for hold |
 
 ## Status
 
-Release 1.1 is signed off at both levels from a clean checkout, and `signoff/pending` is empty. The way there is
-recorded in `runs/`:
+Release 1.1 is signed off at both levels from a clean checkout. Release 1.2 passes `signoff` at both levels on the
+work tree and misses the lane's own clock spread share. `signoff/pending` holds only the rows of ECO 1's former
+top configuration (below). The way there is recorded in `runs/`:
 
 - The first clean run (`runs/make_signoff_1.rst`) found that the committed flow did not rebuild the databases that
   had passed in a work tree. Its faults were fixed (review rows R-11 to R-13), and the map lookup took two stages
@@ -82,6 +88,8 @@ recorded in `runs/`:
 - The recorded run of the new views (`runs/make_signoff_4.rst`, a work-tree build) wrote the figures in
   `runs/signoff.csv`, and the release run of 1.1 (`runs/make_signoff_5.rst`, commit f9adb55) repeated them from an
   empty `build/`, byte for byte in every database.
+- ECO 1 was signed off as a patch of release 1.1's routed lane (`runs/eco_1.rst`). ECO 2 then mended two faults of
+  the lane's RTL, and release 1.2 built both levels again (`runs/eco_2.rst`, `runs/make_signoff_6.rst`).
 
 ### What changed in release 1.1
 
@@ -109,49 +117,51 @@ input changed: the lane's databases are byte for byte release 1.0's, and only th
   its ECO (release 1.0: six). Flat setup is +15.5 ps and the map link +84.2 ps (+12.1 and +89.6 ps in release 1.0,
   read without the coupling of R-19).
 
-### Functional ECO 1 (release 1.2, not yet released)
+### Release 1.2
 
-ECO 1 makes the lane drop an inspected packet when `map_hit & (evidence | (port_hit & dst_flag))`. It is made on
-release 1.1's signed-off databases, which it reads and never writes, so `make` still rebuilds release 1.1 from the
-same files (`runs/eco_1.rst`).
+Release 1.2 is release 1.1's frozen RTL, bench and model with two sets of patches in `eco/`, which `make release-src`
+applies to a copy in `build/r12/src` that both levels read. The lane is built again from synthesis of the patched
+RTL, and the top again on the new lane's views, with release 1.1's flow scripts, constraints and floorplan.
 
-- `rtl/`, `tb/`, `model/` and release 1.1's flow scripts, constraints and settings are unchanged. The RTL, model,
-  case generator and bench changes are patches in `eco/`, which `make eco1-src` applies to a copy in
-  `build/eco1/src`.
-- The patched RTL is synthesised with the lane's settings, and the registers whose next state changes are found by
-  proving the two netlists equal register by register (`flow/scripts/changed_registers.py`): the two action bits
-  of the verdict register. A hand-written patch of three cells (`flow/scripts/eco1_patch.tcl`) replaces one NAND2
-  on release 1.1's routed lane, takes the sites of three decap cells and routes ten nets again. No released cell
-  moved, and the lane's LEF is byte for byte release 1.1's.
-- The top keeps release 1.1's database, netlist and parasitics, and only its GDS is merged again with the new lane
-  (`make eco1-top`).
-- `signoff/arf_lane_eco1.toml` and `signoff/arf_top_eco1.toml` include the same locked limits, freeze release 1.1's
-  databases and hold the ECO's own targets as goals. `make signoff` runs them and the project's own scripts on the
-  ECO's design beside release 1.1's. CI runs the patched copy's model tests and four-state run, `signoff run --only
-  lock,design,bench` on both ECO configurations (the top's with coverage) and the cross-runs of each release's bench
-  on the other's RTL; mutants of the patched copy run only in `make signoff`.
-- On the work-tree build `arf_lane_eco1` ended SIGNOFF PASS with 3 cells added, 1 removed, 0 moved and 10 nets
-  rerouted; lane setup is +10.7 ps at SS (release 1.1: +11.6 ps) and hold +5.3 ps at FF. `arf_top_eco1` passed 28
-  checks, and every own step passed on the ECO's design (flat timing +15.5 ps setup and +7.0 ps hold at FF, both
-  view comparisons within 2 ps, 19 of 19 chains).
-- `arf_top_eco1` ends SIGNOFF OPEN, not PASS. Its top database is byte for byte release 1.1's, and `signoff` stops
-  its frozen check with "frozen.start is the final layout itself", so the ECO targets at the top have no figures.
-  Both stand in `signoff/pending` as `tool:` rows, and the project's own `check-eco1-top-frozen` (in `make
-  eco1-checks`) stands in: the top's database, DEF and netlist and the lane's LEF equal release 1.1's byte for
-  byte. `make signoff` counts a level that ends OPEN as a failure.
+- ECO 1 (`eco1_*.patch`, `runs/eco_1.rst`) drops an inspected packet when
+  `map_hit & (evidence | (port_hit & dst_flag))`, where release 1.1 marked a reflector-port packet to a mapped,
+  flagged destination.
+- ECO 2 (`eco2_*.patch`, `runs/eco_2.rst`) mends two faults of the lane. A CMP_CONTROL write during traffic gave
+  one packet sig_hit from one setting and port_hit or sig_class from the other, and its reflector count could
+  disagree with its verdict; each comparator now registers its port match and class beside `qualify`. With every
+  packet in one source bank the scrubber reached only the next bank, so two free banks set `sweep_late` and their
+  rows decayed wrongly once the stamps wrapped; it now steps over every free bank.
+- `test=signature` ends with a rewrite sequence, and `make scrub` runs a 64-epoch scrubber test outside the
+  sign-off bench, whose runs must stay under 40 s together. `make check-unmended` applies every patch but ECO 2's
+  RTL mend and requires both tests to fail on their own checks. All three run in CI and in `make signoff`.
+- The lane's timing ECO also gives a register over the clock slew limit a buffer of its own. The new lane's tree
+  left one register on a trunk net at 77 ps of clock slew at TT against 60 ps.
+- ECO 1 was first signed off as a three-cell patch of release 1.1's routed lane (`flow/eco1.mk`,
+  `flow/eco1_bench.mk`, `flow/scripts/eco1_patch.tcl`, `flow/scripts/changed_registers.py`,
+  `signoff/arf_lane_eco1.toml`, `signoff/arf_top_eco1.toml` and the `arf_top_eco1` rows of `signoff/pending`).
+  The new lane does not need that patch, so these files are outside the build and CI. They run at commit 2d419f1,
+  where `arf_lane_eco1` ended SIGNOFF PASS and `arf_top_eco1` SIGNOFF OPEN on two `tool:` rows.
 
 ## Known weaknesses
 
-- Release 1.2 has no release run yet, and `make signoff` has not yet run whole with the ECO's steps in it; the
-  ECO's figures come from its steps run one after another on a work-tree build (`runs/eco_1.rst`).
-- `arf_top_eco1` ends OPEN on two `tool:` rows (frozen and its goals), since `signoff` will not judge a top database
-  that equals its start. The byte comparison of `check-eco1-top-frozen` stands in.
-- The patched lane bench took 37.1 s of its 40 s budget once on a loaded machine (review row E-5).
-- No drawn mutant of the patched copy falls on the changed line; three hand-made variants were caught by the
-  patched `test=map` and are not a committed check.
-
-- Core-domain skew is 86.8 ps at SS against the 100 ps limit (92.8 ps in release 1.0). Ordering the spine's chains
-  by clock branch did not reduce it in a useful way.
+- The lane's clock spread is 86.3 ps at SS and 70.8 ps at FF against its 65 ps share (30 ps of SRAM advance and 35
+  ps of spread), and `make signoff` fails on it. The new lane's tree left `u_source_table/packet_a_valid` on a
+  level-1 net (212.3 ps) and seven leaf buffers 45 to 69 um from their level-1 buffer (up to 298.6 ps). In trials on
+  the routed lane a buffer for that register alone gave 79.0 ps, and moving the level-1 buffer up to 30 um towards
+  the late leaves or enlarging it to BUFx24 moved the latest register by 3 ps at most (placement estimates), so the
+  tree needs to be built again. The core domain stays within its 100 ps
+  (94.0 ps at SS), since the spine is balanced to the lanes' mean register arrival.
+- Release 1.2 has no release run from an empty `build/`. `make_signoff_6` ran on the work tree, where the lane's flow
+  up to finishing came from a run of the same inputs earlier the same day, made before the clock sink step was
+  added to the timing ECO, which that step does not read.
+- The scrubber test lasts 64 epochs and runs outside the sign-off bench, so the mutant check does not repeat it. The
+  lane's six surviving mutants at `make_signoff_6` lie in the scrubber and in a register word that the spine
+  answers with ERROR (`doc/verification.rst`).
+- The rewrite sequence runs inside `test=signature`, since the bench takes at most 12 runs. The lane's bench took
+  37.1 s of its 40 s budget once on a loaded machine.
+- ECO 1's `arf_top_eco1` rows in `signoff/pending` could not be tried again: that configuration needs release
+  1.1's databases, which the build at this commit no longer makes. They stand for commit 2d419f1.
+- Core-domain skew is 94.0 ps at SS against the 100 ps limit (release 1.1: 86.8 ps).
 - The views hold for a clock edge of at least 10 ps at each clock pin, an assumption that only the comparison on
   each build checks (R-22). The top's H-tree gave the lanes 12.9 ps at FF on release 1.0's build.
 - The views declare no `max_capacitance` on their outputs (R-23). On the release build no driver of the assembled
@@ -160,7 +170,7 @@ same files (`runs/eco_1.rst`).
 - `make signoff` compares the views at SS and FF only. The lane's typical pair passed a one-off comparison at TT on
   the release build's inputs, and the top has no typical view. Sign-off's TT corner times hold on the lane's
   typical max view, which is not the view for hold.
-- Before its ECO the routed top missed setup by 17.5 ps at SS on the new views, and 36 flavour swaps closed it.
+- Before its ECO the routed top missed setup by 7.6 ps at SS on the lane's views, and 22 flavour swaps closed it.
 - The SRAM has a typical timing view only, so every figure on a path through an SRAM pin is an estimate.
 - The DRT-1231 stops in the top's ECO were cured by routing again the nets whose wire is split on a global-route
   grid line over their own pin. The router's loss of the pin was not observed directly, and no control run
@@ -169,15 +179,15 @@ same files (`runs/eco_1.rst`).
   stopped on during global placement, and the cause inside the tool is not known.
 - The lane ECO removes surplus hold buffers before it adds its own delay cells, and a cell that it adds at a
   register's D pin can leave the input-side cells with room to spare. No second removal pass follows.
-- A net's slew after routing depends on the placement. In the released lane one comparator net needed the ECO's
-  load split (33 loads onto a BUFx4), and its worst slew is 303.6 ps at FF against 320 ps.
-- The lane's hold margin is +5.3 ps at FF, and flat timing has read hold inside a block some picoseconds worse than
-  the block alone.
+- A net's slew after routing depends on the placement. In release 1.2's lane the worst is 293.7 ps at FF against
+  320 ps, on a comparator net, and the ECO needed no load split.
+- The lane's hold margin is +6.1 ps at FF, and flat hold in shift at FF is +3.0 ps. Flat timing has read hold inside
+  a block some picoseconds worse than the block alone.
 
 ## RTL freeze
 
 The RTL was frozen at commit 4fc12fc. From there an RTL change needs a reason from a report, a review or a failing
-test. One has been made since: the map lookup in two stages (commit f09da93), for the reason in review row R-14. The freeze fixes these outlines, which the locked limits hold as goals on the die
+test. One was made in `rtl/` since: the map lookup in two stages (commit f09da93), for the reason in review row R-14. Release 1.2's changes are patches in `eco/`, for the faults in `runs/eco_1.rst` and `runs/eco_2.rst`. The freeze fixes these outlines, which the locked limits hold as goals on the die
 area:
 
 | level | outline | growth slack |
@@ -199,7 +209,7 @@ checks.
 | target | what it does |
 |---|---|
 | `make ci` | everything CI runs |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make bench` | `signoff run --only lock,design,bench` at both levels, on release 1.2's sources |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make check-floorplan` | floorplan and scan targets of the placed lane |
@@ -211,10 +221,9 @@ checks.
 | `make scan-top`, `make flat-timing` | scan shift simulation and flat timing across both levels |
 | `make top-views` | the top's Liberty, a max and a min view for SS and FF, from sign-off's routed top with the lanes' views |
 | `make view-compare` | each level's views against flat timing, pin by pin, on sign-off's netlists and extraction (`VIEW_LEVELS=lane` or `top`; part of `make signoff`) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels of release 1.2 into `build/handoff`; `HANDOFF_RELEASE=1.1` writes release 1.1's into `build/handoff_1.1` |
-| `make eco1-src`, `make eco1-cross-bench` | the patched copy of ECO 1, and each release's bench on the other's RTL |
-| `make eco1-changes`, `make eco1-lane`, `make eco1-lane-views`, `make eco1-top` | the registers that ECO 1 changes, the patch on release 1.1's routed lane, its views, and the top with the new lane |
-| `make eco1-lane-signoff`, `make eco1-top-signoff`, `make eco1-checks` | sign-off of both ECO configurations and the own checks on the ECO's design |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
+| `make release-src` | release 1.2's sources: `rtl/`, `tb/` and `model/` with the patches in `eco/`, and the cases generated again, in `build/r12/src` |
+| `make scrub`, `make check-unmended` | the 64-epoch scrubber test, and both ECO 2 tests on the copy without ECO 2's RTL mend, where they must fail |
 
 `build/` holds every result and is rebuilt from committed files. `LANE_ROUTE_ITERATIONS` and
 `TOP_ROUTE_ITERATIONS` stop each level's detailed router after that many passes (20 by default at both levels), and `SIGNOFF_FLAGS=--record` lets the sign-off runs write their figures to `runs/signoff.csv`.
@@ -227,6 +236,7 @@ checks.
 | `tb/` | the top-level testbench and the project's model of `fakeram_256x64` |
 | `model/` | the Python reference model and the case generator |
 | `tests/` | generated cases, four-state simulation and the project's own checks |
+| `eco/` | release 1.2's patches of the RTL, bench and model |
 | `flow/` | constraints by mode, flow settings and stage scripts of both levels |
 | `designs/`, `signoff/` | sign-off configuration, with the locked limits |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
