@@ -212,8 +212,17 @@ wrapped, and a reset inverted on ``scrub_a_valid``) and in the lane word
 0x00D, which the spine answers with ERROR. The top's seven are the bridge's
 ``~lane_read``, four in the scrubber and the stamp's bit 4 stuck at 0, and
 one that makes the verdict's port_hit delay line skip a stage. The reasons
-each is left without a bench test are in ``doc/verification.rst``. The
-scrubber run was not tried against them.
+each is left without a bench test are in ``doc/verification.rst``.
+
+After the run, the scrubber run (``tests/scrub/run.sh`` with
+``SCRUB_SOURCES``) was tried by hand on two copies of release 1.2's sources,
+each with one of the top's survivors written into ``arf_table_scrubber.sv``.
+With ``~clear_busy`` held at 0 (survivor 5, no scrubbing) LANE_STATUS read
+``00003f00`` and free source banks 0, 1 and 3 read count 21 at epoch 64.
+With ``request_bank == priority_bank`` held at 0 (survivor 108) LANE_STATUS
+read ``00000000`` where ``00002400`` is expected. Both runs ended BENCH FAIL.
+The other survivors were not tried, and these two hand-made copies are not a
+committed check.
 
 View comparison
 ---------------

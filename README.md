@@ -156,7 +156,8 @@ RTL, and the top again on the new lane's views, with release 1.1's flow scripts,
   added to the timing ECO, which that step does not read.
 - The scrubber test lasts 64 epochs and runs outside the sign-off bench, so the mutant check does not repeat it. The
   lane's six surviving mutants at `make_signoff_6` lie in the scrubber and in a register word that the spine
-  answers with ERROR (`doc/verification.rst`).
+  answers with ERROR, and most of the top's seven in the scrubber (`doc/verification.rst`). The scrubber test
+  caught two of them when tried by hand, and the others were not tried.
 - The rewrite sequence runs inside `test=signature`, since the bench takes at most 12 runs. The lane's bench took
   37.1 s of its 40 s budget once on a loaded machine.
 - ECO 1's `arf_top_eco1` rows in `signoff/pending` could not be tried again: that configuration needs release
